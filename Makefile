@@ -109,7 +109,7 @@ $(SLICE)/final.gds: $(SLICE)/final.def flow/common/gds.py
 
 # Slice views, one corner a session
 $(SLICE)/abstract.inputs: FORCE $(SLICE)/final.odb
-	$(call content_stamp,$(SLICE)/final.odb $(SLICE_SDC_FILES) $(wildcard flow/slice/settings.tcl flow/slice/abstract.tcl flow/common/*.tcl),)
+	$(call content_stamp,$(SLICE)/final.odb $(SLICE)/final.spef $(SLICE_SDC_FILES) $(wildcard flow/slice/settings.tcl flow/slice/abstract.tcl flow/common/*.tcl),)
 
 $(SLICE)/qer_slice_slow.lib: $(SLICE)/abstract.inputs
 	$(SLICE_ENV) LIBS="$(LIBS_SS)" CORNER=slow $(call PNR_RUN,flow/slice/abstract.tcl,$(SLICE)/abstract_slow)

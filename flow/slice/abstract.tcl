@@ -12,10 +12,13 @@ set ::writing_views 1
 set ::clock_tree_built [expr {$abstract_source ne "place"}]
 read_sdc $::env(SDC)
 source $::env(FLOW_DIR)/common/timing.tcl
+# Time the routed slice from the final stage's parasitics
+# Extraction in this session leaves the timer without wire parasitics, which made every arc of the
+# view about 150 ps early at SS and its clock latency 45 ps short.
 if {$abstract_source eq "place"} {
     estimate_parasitics -placement
 } else {
-    extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+    read_spef $::env(OUT)/final.spef
 }
 report_clock_latency
 
