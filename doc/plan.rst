@@ -571,3 +571,256 @@ chain, a four-state simulation in which no control output is unknown after
 reset, flat timing across the hierarchy, the targets listed under
 `Budgets`_, and the B0 pre-count. Measured results are kept in the README and
 the run records, not here.
+
+
+Slice ports
+-----------
+
+Each slice takes the descriptor stream as stage-3 words from its tap register
+in the north band and the command engine's staging words from the control
+spine. It answers every word nine cycles later from its stage-12 registers,
+with a verdict for a descriptor and a result for a command slot, and it
+offers usage reports on a valid/ready pair of its own. The top drives these
+ports as described below, and a testbench that drives the slice alone must
+keep the same rules.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 7 7 68
+
+   * - Port
+     - Dir
+     - Width
+     - Meaning
+   * - ``clk``
+     - in
+     - 1
+     - core clock
+   * - ``rst_n``
+     - in
+     - 1
+     - core reset, active low, sampled by ``clk``
+   * - ``scan_en``
+     - in
+     - 1
+     - scan shift enable, low in functional operation
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - 2
+     - chain ends, stitched by the flow
+   * - ``in_valid``
+     - in
+     - 1
+     - the cycle holds a word
+   * - ``in_cmd``
+     - in
+     - 1
+     - the word is a command slot
+   * - ``in_key``
+     - in
+     - 32
+     - session key of a descriptor, not used by a slot
+   * - ``in_row0``, ``in_row1``
+     - in
+     - 8 each
+     - candidate rows of way 0 and way 1
+   * - ``in_len``
+     - in
+     - 16
+     - descriptor length in bytes, 0 for a slot
+   * - ``in_stamp``
+     - in
+     - 18
+     - stamp of the word
+   * - ``in_half``
+     - in
+     - 1
+     - half of the time base in this cycle
+   * - ``in_half_clear``
+     - in
+     - 1
+     - half boundary, carried in every cycle whether or not it holds a word
+   * - ``ctl_valid``
+     - in
+     - 1
+     - the cycle holds a staging word
+   * - ``ctl_kind``
+     - in
+     - 3
+     - 0 to 3 for bits [32k+31:32k] of the command word, 4 for the control
+       word
+   * - ``ctl_data``
+     - in
+     - 32
+     - staging data
+   * - ``out_valid``
+     - out
+     - 1
+     - verdict of a descriptor word
+   * - ``out_code``
+     - out
+     - 2
+     - 0 pass, 1 mark, 2 drop, before the aggregate meter
+   * - ``out_nosess``
+     - out
+     - 1
+     - no way holds the key
+   * - ``out_index``
+     - out
+     - 9
+     - local index {way, row}, without meaning when ``out_nosess`` is set
+   * - ``out_agg``
+     - out
+     - 6
+     - aggregate select A for a pass or mark, 63 for a drop
+   * - ``rpt_valid``, ``rpt_ready``
+     - out, in
+     - 1 each
+     - report handshake
+   * - ``rpt_reason``
+     - out
+     - 2
+     - report reason 1, 2 or 3
+   * - ``rpt_index``
+     - out
+     - 9
+     - local index of the session
+   * - ``rpt_bytes``
+     - out
+     - 40
+     - byte count, 0 for reason 2
+   * - ``res_valid``
+     - out
+     - 1
+     - result of a slot word
+   * - ``res_data``
+     - out
+     - 64
+     - slot result
+   * - ``clear_done``
+     - out
+     - 1
+     - the key and policy tables have been cleared since the last reset
+
+Reset and table clear
+~~~~~~~~~~~~~~~~~~~~~
+
+Hold ``rst_n`` low for at least 16 cycles, with ``in_valid``,
+``in_half_clear`` and ``ctl_valid`` low. From the second cycle of the reset
+``out_valid``, ``res_valid`` and ``rpt_valid`` are low, and ``clear_done`` is
+low by its end. Words in flight get no answer, and queued reports and owed
+flags are lost. After the release the slice clears one row of each key and
+policy macro per cycle and raises ``clear_done`` 256 cycles later, where it
+stays until the next reset. You must present no word and no staging word
+before ``clear_done`` is high. Bucket and counter words are not cleared.
+
+Words and time
+~~~~~~~~~~~~~~
+
+You may present a word in every cycle. A descriptor word has ``in_cmd`` low
+and carries the key, the two rows from the hash and the length. The stamp is
+the tick of the word's stage-1 cycle, and ``in_half`` is bit 17 of it. When
+the half changes, by counting or by a TIME write, ``in_half_clear`` is high
+for that one cycle and ``in_half`` gives the new half. The stamp may jump as
+a TIME write makes it, as long as every change of half comes with its
+boundary.
+
+Command slots
+~~~~~~~~~~~~~
+
+A slot is staged before it is sent. You send five staging words on the
+control spine, kinds 0 to 3 with the 128-bit command word and kind 4 with
+the control word below, and then the slot word with ``in_cmd`` high, at the
+earliest in the cycle after kind 4. The staged words must stay unchanged
+until the slot's result has left on ``res_valid``, so one slot is in flight
+at a time. Descriptor words may fill every other cycle, also while staging
+words are sent. The top sends a slot's own rows in ``in_row0`` and
+``in_row1`` and {13'b0, slice, row1, row0} in ``in_key``.
+
+.. list-table:: Control word, ``ctl_data`` of kind 4
+   :header-rows: 1
+   :widths: 15 25 60
+
+   * - Bits
+     - Field
+     - Use
+   * - [2:0]
+     - operation
+     - see the next table
+   * - [3]
+     - way
+     - the row's way, or the destination way of a move
+   * - [11:4]
+     - row A
+     - the row, the way-0 row of a lookup, or the source row of a move
+   * - [19:12]
+     - row B
+     - the way-1 row of a lookup, or the destination row of a move
+   * - [21:20]
+     - word select
+     - READ
+   * - [22]
+     - threshold changed
+     - UPDATE, set when the new TH differs from the row's
+
+.. list-table:: Slot operations
+   :header-rows: 1
+   :widths: 6 12 32 50
+
+   * - Op
+     - Name
+     - Command word
+     - Result on ``res_data``
+   * - 1
+     - LOOKUP
+     - key in bits [126:95]
+     - [0] valid, [1] key match and [2] owed of the way-0 row, [5:3] the
+       same for the way-1 row, [23:6] TH of the way-0 row, [41:24] TH of
+       the way-1 row, other bits without meaning
+   * - 2
+     - INIT
+     - new policy, bit 127 ignored
+     - without meaning
+   * - 3
+     - UPDATE
+     - new policy, bit 127 ignored
+     - without meaning
+   * - 4
+     - REMOVE
+     - key in bits [126:95]
+     - without meaning
+   * - 5
+     - READ
+     - not used
+     - word select 0 gives policy [63:0], 1 policy [127:64], 2 the bucket
+       word refilled to the slot's stamp, 3 the counter word
+   * - 6
+     - MOVE
+     - the session's policy, as two READ slots of its source row returned it
+     - without meaning
+
+Each slot changes the row as the last slot of its command does in the
+interface specification (*Commands* and *Command slots as zero-length
+packets*). The slice refuses nothing, so the driver decides from the LOOKUP
+result, as the command engine does. INIT is sent only into a free row, MOVE
+only when its destination row is free, and UPDATE and REMOVE only to the way
+whose key matched.
+
+Outputs
+~~~~~~~
+
+A word presented in cycle n is answered in cycle n+9, with ``out_valid``
+for a descriptor word and ``res_valid`` for a slot. A cycle without a word
+is answered by neither. The verdict is that of steps 1 to 6 of the
+interface specification's *Per-packet processing*, without the aggregate
+meter. The top charges meter ``out_agg`` for every descriptor, so a drop
+carries 63, which selects no meter.
+
+The report outputs follow the valid/ready rules of the interface
+specification. Each crossing enters the slice's queue of four or sets its
+session's owed flag, and the queue refills from the owed flags, lowest local
+index first, as *Usage reports* describes. When ``rpt_ready`` stays low
+through a burst of crossings, the first four are queued in crossing order
+and every later one sets an owed flag. Once ``rpt_ready`` rises, the four
+leave in that order and the owed sessions follow in increasing local index.
+The top adds the slice number to the index.
