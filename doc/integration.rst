@@ -183,5 +183,8 @@ bit on the east edge, and one ``scan_en``.
 Each chain stays in one clock domain, so no chain needs a lock-up latch
 between domains. In shift mode both clocks run at 100 MHz and ``scan_en`` is
 held high, which also opens every clock gate. Hold ``scan_en`` low in
-functional operation. Synchronizer first stages and reset synchronizers are
+functional operation. Each ``scan_in`` and ``scan_out`` bit passes an AND gate
+with ``scan_en`` at the east edge, so ``scan_out`` stays low and ``scan_in`` is
+ignored while ``scan_en`` is low, and the functional mode has no timing path
+through a scan port. Synchronizer first stages and reset synchronizers are
 not on any chain.

@@ -170,7 +170,7 @@ accepted), the number of aggregate meters.
      - out
      - 22
      -
-     - chain outputs, in the same order
+     - chain outputs, in the same order, low while ``scan_en`` is low
 
 A transfer on a valid/ready pair takes place at a rising ``clk`` edge at which
 both are high. Data inputs are ignored, and data outputs carry no meaning,

@@ -272,8 +272,37 @@ class Design:
             elif re.match(r"INV", master) and pin == "Y":
                 inversions += 1
                 net = pins[(instance, "A")]
+            elif re.match(r"AND2", master) and pin == "Y":
+                net = self.past_enable(name, instance, pins)
             else:
                 raise NetlistError(f"{name}: the chain passes through {master} {instance}.{pin}")
+
+
+    def reaches_port(self, name, net, port):
+        """True when a net is the given input port, or buffers of it."""
+        find, drivers, pins, masters = self.view(name)
+        module = self.modules[name]
+        targets = {find(bit) for bit in bits_of(module, port)} if port in module.directions else set()
+        net = find(net)
+        for _ in range(64):
+            if net in targets:
+                return True
+            found = drivers.get(net, [])
+            if len(found) != 1 or not re.match(r"(BUF|HB)", found[0][0]) or found[0][2] != "Y":
+                return False
+            net = pins[(found[0][1], "A")]
+        return False
+
+    def past_enable(self, name, instance, pins):
+        """The chain input of a scan port's gate, whose other input must be scan_en."""
+        a, b = pins.get((instance, "A")), pins.get((instance, "B"))
+        if a is None or b is None:
+            raise NetlistError(f"{name}: gate {instance} on the chain lacks an input")
+        if self.reaches_port(name, b, "scan_en"):
+            return a
+        if self.reaches_port(name, a, "scan_en"):
+            return b
+        raise NetlistError(f"{name}: gate {instance} on the chain is not enabled by scan_en")
 
 
 def cell_models(libraries, work):

@@ -20,3 +20,17 @@ def test_cut_chain_fails(tmp_path):
     assert "scan: chain 0: pattern out after 3 edges, PASS" in run.stdout
     assert "scan: FAIL chain 1: chain_pair: the chain stops at a constant 0 before flop_1_1" in run.stdout
     assert "scan: FAIL chain 1: no structural length; the pattern never comes out" in run.stdout
+
+
+def test_gate_off_scan_en_fails(tmp_path):
+    run = subprocess.run(
+        ["make", "--no-print-directory", "scan-shift-run", "SCAN_TOP=chain_gates",
+         f"SCAN_NETLISTS={CASE / 'chain_gates.v'}", "SCAN_CLOCKS=clk", f"SCAN_OUT={tmp_path / 'work'}", "THREADS=4"],
+        capture_output=True, text=True, cwd=ROOT)
+    print(run.stdout, run.stderr)
+    assert run.returncode != 0
+
+    # Gates enabled by scan_en pass the chain, one enabled by another input stops it
+    assert "scan: chain 0: 2 flops, not inverting, flop_0_0 to flop_0_1" in run.stdout
+    assert "scan: chain 0: pattern out after 2 edges, PASS" in run.stdout
+    assert "scan: FAIL chain 1: chain_gates: gate out_gate_1 on the chain is not enabled by scan_en" in run.stdout

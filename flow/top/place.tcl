@@ -46,6 +46,44 @@ foreach inst [lsort -dictionary [lmap inst [$block getInsts] {
     }
     incr index
 }
+
+# Gate every scan port with scan_en
+# Chain data then stops at the east edge while scan_en is low, so the functional mode times no path
+# through a scan port and scan_out stays low there, as in the RTL.
+set scan_enable [[$block findBTerm scan_en] getNet]
+set scan_ports [lsort -dictionary [lmap bterm [$block getBTerms] {
+    expr {[string match {scan_in\[*} [$bterm getName]] || [string match {scan_out\[*} [$bterm getName]]
+        ? [$bterm getName] : [continue]}}]]
+set gate_master [[ord::get_db] findMaster $scan_gate_master]
+set core [$block getCoreArea]
+foreach port $scan_ports {
+    set bterm [$block findBTerm $port]
+    set net [$bterm getNet]
+    set name [string map {[ _ ] {}} $port]
+    set gated [odb::dbNet_create $block "${name}_gated"]
+    set gate [odb::dbInst_create $block $gate_master "${name}_gate"]
+
+    # Put the gate between the port and the chain
+    if {[$bterm getIoType] eq "INPUT"} {
+        foreach iterm [$net getITerms] {
+            $iterm disconnect
+            $iterm connect $gated
+        }
+    } else {
+        $bterm disconnect
+        $bterm connect $gated
+    }
+    [$gate findITerm A] connect $net
+    [$gate findITerm B] connect $scan_enable
+    [$gate findITerm Y] connect $gated
+
+    # Start it beside its pin, inside the core
+    set box [$bterm getBBox]
+    $gate setLocation [expr {min([$box xMin], [$core xMax] - 2000)}] \
+        [expr {max([$core yMin], min([$box yMin], [$core yMax] - 2000))}]
+    $gate setPlacementStatus PLACED
+}
+puts "scan: [llength $scan_ports] scan ports gated by scan_en"
 global_connect
 
 # Bring clock gates to their registers

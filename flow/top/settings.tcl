@@ -66,6 +66,7 @@ set register_clock clk_cfg
 set core_chains {16 17 18 19 20}
 set register_chains {21}
 set slice_chains_per_slice 2
+set scan_gate_master AND2x2_ASAP7_75t_R
 set scan_exclude {*_sync.meta$* *_reset.meta$* *_reset.rst_out_n$*}
 
 # Placement

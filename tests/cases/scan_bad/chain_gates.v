@@ -1,0 +1,23 @@
+module chain_gates (clk, scan_en, hold, scan_in, scan_out);
+  input clk;
+  input scan_en;
+  input hold;
+  input [1:0] scan_in;
+  output [1:0] scan_out;
+  wire enable;
+  wire in_0;
+  wire q_0_0;
+  wire q_0_1;
+  wire in_1;
+  wire q_1_0;
+  wire q_1_1;
+  BUFx2_ASAP7_75t_R enable_buffer (.A(scan_en), .Y(enable));
+  AND2x2_ASAP7_75t_R in_gate_0 (.A(scan_in[0]), .B(enable), .Y(in_0));
+  SDFHx1_ASAP7_75t_R flop_0_0 (.CLK(clk), .D(1'b0), .SE(scan_en), .SI(in_0), .QN(q_0_0));
+  SDFHx1_ASAP7_75t_R flop_0_1 (.CLK(clk), .D(1'b0), .SE(scan_en), .SI(q_0_0), .QN(q_0_1));
+  AND2x2_ASAP7_75t_R out_gate_0 (.A(q_0_1), .B(enable), .Y(scan_out[0]));
+  AND2x2_ASAP7_75t_R in_gate_1 (.A(scan_in[1]), .B(scan_en), .Y(in_1));
+  SDFHx1_ASAP7_75t_R flop_1_0 (.CLK(clk), .D(1'b0), .SE(scan_en), .SI(in_1), .QN(q_1_0));
+  SDFHx1_ASAP7_75t_R flop_1_1 (.CLK(clk), .D(1'b0), .SE(scan_en), .SI(q_1_0), .QN(q_1_1));
+  AND2x2_ASAP7_75t_R out_gate_1 (.A(q_1_1), .B(hold), .Y(scan_out[1]));
+endmodule
