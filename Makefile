@@ -185,8 +185,16 @@ $(TOP)/route.inputs: FORCE $(TOP)/grt.odb
 $(TOP)/route.odb: $(TOP)/route.inputs
 	$(TOP_ENV) $(TOP_CORNERS) $(call PNR_RUN,flow/top/route.tcl,$(TOP)/route)
 
-$(TOP)/final.inputs: FORCE $(TOP)/route.odb
-	$(call content_stamp,$(TOP)/route.odb $(TOP_SDC_FILES) $(wildcard flow/top/settings.tcl flow/top/final.tcl flow/common/*.tcl),$(LIBS_SS) $(LIBS_FF))
+# Closing ECO on the routed top: transitions, setup and hold repaired on extracted wires, and the
+# changed nets routed again
+$(TOP)/eco.inputs: FORCE $(TOP)/route.odb
+	$(call content_stamp,$(TOP)/route.odb $(TOP_SDC_FILES) $(wildcard flow/top/settings.tcl flow/top/eco.tcl flow/eco/*.tcl flow/common/*.tcl),$(LIBS_SS) $(LIBS_FF))
+
+$(TOP)/eco.odb: $(TOP)/eco.inputs
+	$(TOP_ENV) $(TOP_CORNERS) $(call PNR_RUN,flow/top/eco.tcl,$(TOP)/eco)
+
+$(TOP)/final.inputs: FORCE $(TOP)/eco.odb
+	$(call content_stamp,$(TOP)/eco.odb $(TOP_SDC_FILES) $(wildcard flow/top/settings.tcl flow/top/final.tcl flow/common/*.tcl),$(LIBS_SS) $(LIBS_FF))
 
 $(TOP)/final.odb: $(TOP)/final.inputs
 	$(TOP_ENV) $(TOP_CORNERS) $(call PNR_RUN,flow/top/final.tcl,$(TOP)/final)

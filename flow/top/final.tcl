@@ -2,7 +2,7 @@
 
 source $::env(FLOW_DIR)/top/settings.tcl
 source $::env(FLOW_DIR)/common/platform.tcl
-read_db $::env(OUT)/route.odb
+read_db $::env(OUT)/eco.odb
 set ::clock_tree_built 1
 read_sdc $::env(SDC)
 source $::env(FLOW_DIR)/common/timing.tcl

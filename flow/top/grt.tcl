@@ -28,18 +28,11 @@ estimate_parasitics -global_routing
 # Read the constraints again on the routed estimates, which move the registers' mean clock arrival
 read_sdc $::env(SDC)
 estimate_parasitics -global_routing
-report_stage grt_before_repair
 
-# Repair only what the global routes broke
-if {[sta::worst_slack -max] < 0 || [sta::worst_slack -min] < 0} {
-    repair_timing -setup -setup_margin 0
-    repair_timing -hold -hold_margin $hold_margin
-    detailed_placement
-    check_placement
-    global_route -start_incremental
-    global_route -end_incremental
-    estimate_parasitics -global_routing
-}
+# Leave repair to the closing ECO on extracted wires
+# The global routes' estimate puts 20 to 130 ps on the clock nets of the south band and reads a skew
+# of 270 ps, where the tree's estimate and the extracted top agree on under 40 ps. Repair on it
+# added 6,000 hold buffers and slowed the aggregate loops.
 
 # Check antennas
 # The platform's technology file states no antenna rules, so this reports none and adds no diode.

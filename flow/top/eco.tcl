@@ -1,0 +1,64 @@
+# Top closing ECO on the routed database
+
+source $::env(FLOW_DIR)/top/settings.tcl
+source $::env(FLOW_DIR)/common/platform.tcl
+read_db $::env(OUT)/route.odb
+set ::clock_tree_built 1
+read_sdc $::env(SDC)
+source $::env(FLOW_DIR)/common/timing.tcl
+
+# Give the power layers resistance
+set_layer_rc -layer M8 -resistance $m8_resistance
+set_layer_rc -layer M9 -resistance $m9_resistance
+source $::env(FLOW_DIR)/common/supplies.tcl
+source $::env(FLOW_DIR)/common/reports.tcl
+source $::env(FLOW_DIR)/eco/procs.tcl
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $clock_min_routing_layer-$max_routing_layer
+
+# Time the routed top on extracted wires, each corner from the same extraction
+extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules -allow_connection_faults
+write_spef $::env(OUT)/eco_before.spef
+read_sdc $::env(SDC)
+eco_read_spef $::env(OUT)/eco_before.spef
+report_stage eco_before
+
+# Repair transitions, then setup and hold, on the routed wires
+# Margins: slew and load in percent of each limit, setup and hold in ps
+set eco_slew_margin 10
+set eco_cap_margin 10
+set eco_setup_margin 5
+set eco_hold_margin 0
+
+set before [eco_net_signatures]
+set masters_before [eco_masters]
+global_route -start_incremental
+repair_design -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin
+repair_timing -setup -setup_margin $eco_setup_margin
+repair_timing -hold -hold_margin $eco_hold_margin
+
+# Legalize only new and resized cells
+eco_lock_unchanged $masters_before
+detailed_placement
+eco_unlock
+check_placement
+
+# Reroute every net whose pins changed or moved
+eco_destroy_changed_wires $before
+global_route -end_incremental
+global_connect
+
+# Route the changed nets, again while violations are left
+# One call on the R23 top left 5 shorts in the aggregate bank, which a further call goes on from.
+for {set call 1} {$call <= 3} {incr call} {
+    detailed_route -output_drc $::env(OUT)/eco.drc.rpt -bottom_routing_layer $min_routing_layer \
+        -top_routing_layer $max_routing_layer -droute_time_limit $route_time_limit -verbose 1
+    set violations [eco_count_violations $::env(OUT)/eco.drc.rpt]
+    puts "eco: detailed route call $call left $violations violations"
+    if {$violations == 0} {
+        break
+    }
+}
+
+eco_report_changes $masters_before
+
+write_db $::env(OUT)/eco.odb
