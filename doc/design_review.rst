@@ -241,3 +241,12 @@ Changes found by runs
        and latency do not change.
      - run record *First synthesis of both levels*, cell ceiling at
        sign-off
+   * - A4
+     - Timed against the slice's corrected views, the placed top held 3,500
+       more cells than before, and global routing overflowed the 19.44 um
+       south band by 674 tracks across its middle. Detailed routing stopped
+       with 23,303 violations.
+     - high
+     - The south band is 22.68 um (84 rows), and the strip is 946.51 × 196.56
+       um, 4.8 times as long as tall. Global overflow fell to 38 tracks.
+     - run record *Slice views, repair at global route and the south band*

@@ -288,7 +288,7 @@ Strip
      - Size (um)
      - Contents
    * - strip
-     - 946.51 × 193.32
+     - 946.51 × 196.56
      - everything below
    * - slice
      - 108.00 × 158.76
@@ -300,17 +300,17 @@ Strip
      - 921.46 × 14.04
      - stages 0 to 3, time base, control spine, clock trunk
    * - south band
-     - 921.46 × 19.44
+     - 921.46 × 22.68
      - stages 13 to 16, aggregate meters, tag and length delay line, report
        merge, command result chain
    * - east end
-     - 24.19 × 192.24
+     - 24.19 × 195.48
      - register port, crossings, command engine, report output
 
 The slice row is 8 × 108.00 + 7 × 8.208 = 921.46 um, and with the east end
 and a 0.432 um margin at each end the strip is 946.51 um long. The height is
-19.44 + 158.76 + 14.04 = 192.24 um, plus 0.54 um at the top and bottom,
-193.32 um in all. The strip is 4.9 times as long as it is tall.
+22.68 + 158.76 + 14.04 = 195.48 um, plus 0.54 um at the top and bottom,
+196.56 um in all. The strip is 4.8 times as long as it is tall.
 
 The band heights are set by the top's horizontal wiring, which runs only in
 the bands because the slices block M1 to M6 and M7 runs vertically. The north
@@ -321,7 +321,11 @@ buffers. The south band carries the aggregate meters and three merges
 instead of the planned 17,000, a 14.04 um south band overflowed global routing
 by 7,151 tracks around the meters, and at 19.44 um (72 rows) the same netlist
 routed globally with no overflow (run record *Aggregate bank and south band
-height*). Placement blockages over the channels were tried first and rejected,
+height*). Once the top was timed against the slice's true views, its netlist
+held 3,500 more cells after placement and overflowed the 19.44 um band by 674
+tracks across its middle, and detailed routing did not close. At 22.68 um (84
+rows) the overflow fell to 38 tracks (run record *Slice views, repair at
+global route and the south band*). Placement blockages over the channels were tried first and rejected,
 because the logic that they kept out of the channels went into the bands and
 overflow rose (run record *Top congestion in the channels between slices*).
 

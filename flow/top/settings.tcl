@@ -8,8 +8,9 @@ set north_band 14.04
 
 # The south band holds the aggregate meters, the verdict merge, the report merge and the result chain, and the
 # top's horizontal wiring can run only in the bands. At 14.04 um it overflowed by 7,151 tracks around the meters.
-# Seventy-two rows (19.44 um) routed globally with no overflow on the same netlist.
-set south_band 19.44
+# At 19.44 um the top timed against the slice's true views overflowed by 674 tracks across the middle of the
+# band and did not route, so it has 84 rows (22.68 um).
+set south_band 22.68
 set east_end 24.192
 set core_margin_x 0.432
 set core_margin_y 0.54
