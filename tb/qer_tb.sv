@@ -15,6 +15,7 @@ module qer_tb;
 
   // clocks and resets
   real period_ns;
+  real clk_period_ns;
   logic clk = 0;
   logic clk_cfg = 0;
   logic rst_n = 0;
@@ -71,7 +72,8 @@ module qer_tb;
 
   initial begin
     if (!$value$plusargs("period_ns=%f", period_ns)) period_ns = 0.943;
-    forever #(period_ns / 2.0) clk = ~clk;
+    clk_period_ns = period_ns;
+    forever #(clk_period_ns / 2.0) clk = ~clk;
   end
 
   initial begin
@@ -1933,11 +1935,12 @@ module qer_tb;
     policy = make_policy(0, (1 << 22) - 1, (1 << 22) - 1, 8191, 8191, 33);
 
     // Place one per macro, rows stepping by 23 from slice to slice, and the
-    // owed one in group 15 - slice
+    // owed one at the top of report group 15 - slice, where the search for
+    // the lowest owed flag ends
     for (int slice_number = 0; slice_number < SLICES; slice_number++) begin
       ways = '{1, 1, 0, 0, 1};
       rows = '{(23 * slice_number) % 128, 128 + (23 * slice_number) % 128, (23 * slice_number + 64) % 128,
-               128 + (23 * slice_number) % 128, (7 - slice_number) * 32 + 9};
+               128 + (23 * slice_number) % 128, (7 - slice_number) * 32 + 31 - slice_number % 2};
       for (int i = 0; i < 5; i++) place_session(free_row(slice_number, ways[i], rows[i]), policy);
     end
     for (int i = 0; i < 4 * SLICES; i++) begin
@@ -2252,6 +2255,60 @@ module qer_tb;
       read_word(installed[session_keys[i]], 3, value);
     end
     background_on = 0;
+
+    note("reset_cfg: back-to-back accesses from a requester that answers at once");
+    quick_accesses(0);
+
+    // The clocks are asynchronous, so the handshake must not rely on the core
+    // dropping its acknowledge within a port cycle. Slow the core clock below
+    // the port clock for a while to check that.
+    note("reset_cfg: back-to-back accesses with the core clock at 4 ns");
+    drain();
+    clk_period_ns = 4.0;
+    quick_accesses(1);
+    clk_period_ns = period_ns;
+  endtask
+
+  // A requester that drops cfg_req as soon as cfg_ack rises and raises the
+  // next request as soon as cfg_ack falls
+  task automatic quick_access(bit we, bit [15:0] addr, bit [31:0] wdata, output bit [31:0] rdata);
+    int waited;
+    cfg_we = we;
+    cfg_addr = addr;
+    cfg_wdata = wdata;
+    cfg_req = 1;
+    waited = 0;
+    do begin
+      @(negedge clk_cfg);
+      waited++;
+      if (waited > CFG_TIMEOUT) abort($sformatf("quick request at %04x not acknowledged", addr));
+    end while (!cfg_ack);
+    rdata = cfg_rdata;
+    cfg_req = 0;
+    waited = 0;
+    do begin
+      @(negedge clk_cfg);
+      waited++;
+      if (waited > CFG_TIMEOUT) abort("cfg_ack did not fall after a quick request");
+    end while (cfg_ack);
+  endtask
+
+  task automatic quick_accesses(int round);
+    bit [31:0] rdata;
+    bit [31:0] value;
+    int word;
+    @(negedge clk_cfg);
+    for (int i = 0; i < 8; i++) begin
+      word = i % 4;
+      value = 32'h7100_0000 + (round << 20) + i * 32'h0001_0203;
+      quick_access(1, REG_CMD_DATA0 + 16'(4 * word), value, rdata);
+      if (rdata != 0) fail($sformatf("quick write to CMD_DATA%0d returned %08x", word, rdata));
+      quick_access(0, REG_CMD_DATA0 + 16'(4 * word), 0, rdata);
+      if (rdata != value) fail($sformatf("quick read of CMD_DATA%0d returned %08x, expected %08x", word, rdata, value));
+      quick_access(0, REG_ID, 0, rdata);
+      if (rdata != ID_BASE + reference.num_agg) fail($sformatf("quick read of ID returned %08x", rdata));
+    end
+    forget_data_cache();
   endtask
 
   //----------------------------------------------------------------------------
