@@ -39,3 +39,10 @@ reason = "the flow swaps in scan flops after the floorplan and stitches two chai
 synth = "build/qer_slice/synth.v"
 def = "build/qer_slice/final.def"
 gds = "build/qer_slice/final.gds"
+
+# Slice ports driven directly, so every row, flag and report group is reached
+[[extra_bench]]
+top = "qer_slice_tb"
+files = ["tb/qer_slice_tb_pkg.sv", "tb/qer_slice_tb.sv"]
+timescale = "1ns/1ps"
+plusargs = ["+test=idle", "+test=reports", "+test=commands", "+test=reset", "+test=random +seed=1"]
