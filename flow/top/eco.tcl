@@ -24,7 +24,7 @@ report_stage eco_before
 
 # Repair transitions, then setup and hold, on the routed wires
 # Margins: slew and load in percent of each limit, setup and hold in ps
-set eco_slew_margin 10
+set eco_slew_margin 5
 set eco_cap_margin 10
 set eco_setup_margin 5
 set eco_hold_margin 0

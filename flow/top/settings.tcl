@@ -101,7 +101,8 @@ set hold_margin 12
 set layer_adjustments {M2 0.15 M3 0.1 M4 0 M5 0 M6 0 M7 0}
 
 # Detailed routing
-set route_time_limit 3600
+# The last dozen violations can take the router another half hour, and the closing ECO routes again.
+set route_time_limit 1800
 
 # Fill
 # Every threshold flavour has its own fillers, since a gap takes the implant of its neighbours.
