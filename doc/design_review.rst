@@ -247,6 +247,16 @@ Changes found by runs
        south band by 674 tracks across its middle. Detailed routing stopped
        with 23,303 violations.
      - high
-     - The south band is 22.68 um (84 rows), and the strip is 946.51 × 196.56
-       um, 4.8 times as long as tall. Global overflow fell to 38 tracks.
+     - The south band is 22.68 um (84 rows). Global overflow fell to 38
+       tracks.
+     - run record *Slice views, repair at global route and the south band*
+   * - A5
+     - With the taller band, the last 38 tracks of overflow and every
+       violation that detailed routing and the closing ECO left sat at the
+       foot of the channel between slices 3 and 4, where the delay line comes
+       down into the south band. The ECO's route did not close there.
+     - high
+     - The middle channel is 11.664 um, within the 12 um limit, and the strip
+       is 949.97 × 196.56 um, 4.8 times as long as tall. Overflow fell to one
+       track, and routing and the ECO closed with no violation.
      - run record *Slice views, repair at global route and the south band*

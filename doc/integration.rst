@@ -3,7 +3,7 @@ Velveteen-QER integration notes
 
 Velveteen-QER is the per-session rate and quota enforcer of the user-plane
 DPU, one instance per direction. It is a hard block, a strip of
-946.51 × 196.56 um between the packet parser on its north side and the traffic
+949.97 × 196.56 um between the packet parser on its north side and the traffic
 manager on its south side, with its control connections at the east end. The
 interface specification defines its behaviour at the ports and registers.
 These notes cover what you must provide around it.

@@ -288,27 +288,30 @@ Strip
      - Size (um)
      - Contents
    * - strip
-     - 946.51 × 196.56
+     - 949.97 × 196.56
      - everything below
    * - slice
      - 108.00 × 158.76
      - see above, eight in one row at orientation R0
    * - channel
      - 8.208 × 158.76
-     - seven, one between each pair of slices
+     - six, between slices 0 to 3 and 4 to 7
+   * - middle channel
+     - 11.664 × 158.76
+     - between slices 3 and 4, the tag and length delay line
    * - north band
-     - 921.46 × 14.04
+     - 924.91 × 14.04
      - stages 0 to 3, time base, control spine, clock trunk
    * - south band
-     - 921.46 × 22.68
+     - 924.91 × 22.68
      - stages 13 to 16, aggregate meters, tag and length delay line, report
        merge, command result chain
    * - east end
      - 24.19 × 195.48
      - register port, crossings, command engine, report output
 
-The slice row is 8 × 108.00 + 7 × 8.208 = 921.46 um, and with the east end
-and a 0.432 um margin at each end the strip is 946.51 um long. The height is
+The slice row is 8 × 108.00 + 6 × 8.208 + 11.664 = 924.91 um, and with the
+east end and a 0.432 um margin at each end the strip is 949.97 um long. The height is
 22.68 + 158.76 + 14.04 = 195.48 um, plus 0.54 um at the top and bottom,
 196.56 um in all. The strip is 4.8 times as long as it is tall.
 
@@ -325,7 +328,11 @@ height*). Once the top was timed against the slice's true views, its netlist
 held 3,500 more cells after placement and overflowed the 19.44 um band by 674
 tracks across its middle, and detailed routing did not close. At 22.68 um (84
 rows) the overflow fell to 38 tracks (run record *Slice views, repair at
-global route and the south band*). Placement blockages over the channels were tried first and rejected,
+global route and the south band*). Those tracks and the router's last
+violations all sat at the foot of the middle channel, where the delay line
+comes down into the band. At 11.664 um, within the 12 um limit, the middle
+channel took the overflow to one track, and detailed routing closed with no
+violation. Placement blockages over the channels were tried first and rejected,
 because the logic that they kept out of the channels went into the bands and
 overflow rose (run record *Top congestion in the channels between slices*).
 

@@ -24,10 +24,13 @@ report_stage eco_before
 
 # Repair transitions, then setup and hold, on the routed wires
 # Margins: slew and load in percent of each limit, setup and hold in ps
-set eco_slew_margin 5
+# A hold margin just under zero keeps the repair from padding ends that already meet hold: at zero it
+# added 982 buffers to a top with no hold miss, and their routes did not close at the foot of the
+# middle channel.
+set eco_slew_margin 2
 set eco_cap_margin 10
 set eco_setup_margin 5
-set eco_hold_margin 0
+set eco_hold_margin -0.1
 
 set before [eco_net_signatures]
 set masters_before [eco_masters]

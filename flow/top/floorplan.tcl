@@ -31,7 +31,7 @@ set slice_width [expr {[[[lindex $slices 0] getMaster] getWidth] / 1000.0}]
 set slice_height [expr {[[[lindex $slices 0] getMaster] getHeight] / 1000.0}]
 
 # Size the strip: one row of slices between the bands, and the east end
-set row_length [expr {$slice_count * $slice_width + ($slice_count - 1) * $channel_width}]
+set row_length [expr {$slice_count * $slice_width + ($slice_count - 2) * $channel_width + $middle_channel_width}]
 set core_width [expr {$row_length + $east_end}]
 set core_height [expr {$south_band + $slice_height + $north_band}]
 set die_width [expr {$core_width + 2 * $core_margin_x}]
@@ -63,6 +63,9 @@ set slice_y [expr {$core_y1 + $south_band}]
 set index 0
 foreach inst $slices {
     set x [expr {$core_x1 + $index * ($slice_width + $channel_width)}]
+    if {$index >= $slice_count / 2} {
+        set x [expr {$x + $middle_channel_width - $channel_width}]
+    }
     place_macro -macro_name [$inst getName] -location [list $x $slice_y] -orientation R0 -exact
     $inst setPlacementStatus FIRM
     puts "floorplan: [$inst getName] at $x $slice_y R0"

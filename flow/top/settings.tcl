@@ -4,6 +4,10 @@
 set slice_master qer_slice
 set slice_count 8
 set channel_width 8.208
+
+# The middle channel carries the tag and length delay line down to the south band, and every horizontal
+# wire of the band meets it at its foot, where the router left its last violations. It is wider than the rest.
+set middle_channel_width 11.664
 set north_band 14.04
 
 # The south band holds the aggregate meters, the verdict merge, the report merge and the result chain, and the
