@@ -26,7 +26,8 @@ export FLOW_DIR PLATFORM_DIR TECH_LEF CELL_LEFS MACRO_LEFS DONT_USE
 all: slice top
 SLICE_VIEWS = $(SLICE)/qer_slice.lef $(SLICE)/qer_slice_slow.lib $(SLICE)/qer_slice_typical.lib $(SLICE)/qer_slice_fast.lib
 slice: $(SLICE)/final.gds $(SLICE_VIEWS)
-top: $(TOP)/final.gds $(TOP)/final.png
+TOP_VIEWS = $(TOP)/qer_top.lef $(TOP)/qer_top_slow.lib $(TOP)/qer_top_typical.lib $(TOP)/qer_top_fast.lib
+top: $(TOP)/final.gds $(TOP)/final.png $(TOP_VIEWS)
 synth: $(SLICE)/synth.v $(TOP)/synth.v
 floorplan: $(SLICE)/floorplan.odb $(TOP)/floorplan.odb
 place: $(SLICE)/place.odb $(TOP)/place.odb
@@ -98,6 +99,7 @@ $(SLICE)/final.odb: $(SLICE)/final.inputs
 	$(SLICE_ENV) $(SLICE_CORNERS) $(call PNR_RUN,flow/slice/final.tcl,$(SLICE)/final)
 
 $(SLICE)/final.def: $(SLICE)/final.odb ;
+$(SLICE)/final.spef: $(SLICE)/final.odb ;
 
 # Slice GDS, the routed DEF with the cells' and memories' layouts
 PYTHON_EXE ?= python3
@@ -200,6 +202,37 @@ $(TOP)/final.odb: $(TOP)/final.inputs
 	$(TOP_ENV) $(TOP_CORNERS) $(call PNR_RUN,flow/top/final.tcl,$(TOP)/final)
 
 $(TOP)/final.def: $(TOP)/final.odb ;
+$(TOP)/final.spef: $(TOP)/final.odb ;
+
+# Top views for the chip, one corner a session
+$(TOP)/abstract.inputs: FORCE $(TOP)/final.odb
+	$(call content_stamp,$(TOP)/final.odb $(TOP)/final.spef $(TOP_SDC_FILES) $(wildcard flow/top/settings.tcl flow/top/abstract.tcl flow/common/*.tcl),$(LIBS_SS) $(LIBS_TT) $(LIBS_FF))
+
+$(TOP)/qer_top_slow.lib: $(TOP)/abstract.inputs
+	$(TOP_ENV) CORNER=slow $(call PNR_RUN,flow/top/abstract.tcl,$(TOP)/abstract_slow)
+
+$(TOP)/qer_top_typical.lib: $(TOP)/abstract.inputs
+	$(TOP_ENV) LIBS="$(LIBS_TT)" BLOCK_LIBS=$(SLICE)/qer_slice_typical.lib CORNER=typical \
+	  $(call PNR_RUN,flow/top/abstract.tcl,$(TOP)/abstract_typical)
+
+$(TOP)/qer_top_fast.lib: $(TOP)/abstract.inputs
+	$(TOP_ENV) LIBS="$(LIBS_FF)" BLOCK_LIBS=$(SLICE)/qer_slice_fast.lib CORNER=fast \
+	  $(call PNR_RUN,flow/top/abstract.tcl,$(TOP)/abstract_fast)
+
+$(TOP)/qer_top.lef: $(TOP)/qer_top_slow.lib ;
+
+# Hand-off views of both levels: GDS, LEF, Liberty at three corners, netlist, SPEF and SDC
+HANDOFF = $(BUILD)/handoff
+.PHONY: handoff
+handoff: slice top
+	@for level in qer_slice qer_top; do \
+	  mkdir -p $(HANDOFF)/$$level; \
+	  cp $(BUILD)/$$level/final.gds $(HANDOFF)/$$level/$$level.gds; \
+	  cp $(BUILD)/$$level/final.v $(HANDOFF)/$$level/$$level.v; \
+	  cp $(BUILD)/$$level/final.spef $(HANDOFF)/$$level/$$level.spef; \
+	  cp $(BUILD)/$$level/$$level.lef $(BUILD)/$$level/$${level}_*.lib constraints/$${level}_*.sdc $(HANDOFF)/$$level/; \
+	  echo "handoff: $$level in $(HANDOFF)/$$level"; \
+	done
 
 # Top GDS, with the slices' own GDS
 $(TOP)/final.gds: $(TOP)/final.def $(SLICE)/final.gds flow/common/gds.py
