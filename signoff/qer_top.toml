@@ -108,10 +108,10 @@ reason = "each reset asserts asynchronously and is released through a two-flop r
 
 # Scan flops and chains are put in by the flow after synthesis
 [[inserted]]
-hold = { scan_en = 0 }
+hold = { scan_en = 0, scan_in = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "the flow swaps in scan flops after the floorplan and stitches the chains after global placement; the RTL ties scan_out low"
+reason = "the flow swaps in scan flops after the floorplan, stitches the chains after global placement and gates every scan port with scan_en at the east edge; the RTL ties scan_out low and leaves the slices' scan_in unread, so scan_in is held low with scan_en"
 
 # Supply fed at the flip-chip bumps, each rail on a 50 um grid, the rails 25 um apart
 [[allow]]
