@@ -244,6 +244,116 @@ it in this folder.
      - -
      - 7,384
      - Top detailed routing around the aggregate bank
+   * - R24
+     - top
+     - 1fa3a46
+     - global route
+     - -554.3
+     - -190.1
+     - +1.3
+     - -
+     - -
+     - -
+     - Slice views, repair at global route and the south band
+   * - R25
+     - top
+     - 1fa3a46
+     - global route
+     - -550.8
+     - -186.2
+     - +1.3
+     - -
+     - -
+     - -
+     - Slice views, repair at global route and the south band
+   * - R26
+     - top
+     - 1fa3a46
+     - global route
+     - -97.5
+     - -25.5
+     - +1.3
+     - -
+     - -
+     - -
+     - Slice views, repair at global route and the south band
+   * - R27
+     - top
+     - 00d3272
+     - detailed route
+     - -
+     - -
+     - -
+     - 674
+     - 23,303
+     - -
+     - Slice views, repair at global route and the south band
+   * - R29
+     - top
+     - 0ca7c0c
+     - detailed route (stopped)
+     - +12.9 (tree)
+     - 0
+     - +12.0
+     - 38
+     - 6 to 14
+     - -
+     - Slice views, repair at global route and the south band
+   * - R30
+     - top
+     - 0ca7c0c
+     - placement
+     - -174.5
+     - -73.5
+     - -
+     - -
+     - -
+     - -
+     - Slice views, repair at global route and the south band
+   * - R31
+     - top
+     - 059d7e5
+     - closing ECO (stopped)
+     - -30.8
+     - -1.2
+     - +4.9
+     - 38
+     - 3, ECO 1,128
+     - -
+     - Slice views, repair at global route and the south band
+   * - S4
+     - slice
+     - 168a7c4
+     - sign-off, SIGNOFF PASS
+     - +35.9
+     - 0
+     - +4.6
+     - -
+     - 0
+     - 3,943
+     - Slice views, repair at global route and the south band
+   * - R32
+     - top
+     - f7b51c1
+     - GDS
+     - -56.8
+     - -15.7
+     - +3.2
+     - 1
+     - 0
+     - 6,670
+     - Slice views, repair at global route and the south band
+   * - T2
+     - top
+     - f7b51c1
+     - sign-off, SIGNOFF FAIL
+     - -60.1
+     - -12.35
+     - +1.6
+     - -
+     - 0
+     - 6,670
+     - Slice views, repair at global route and the south band
 
 In R5 to R14 the worst setup figure includes the scan output ports and
 scan_en, which the functional constraints timed as ordinary ports until commits
@@ -251,3 +361,13 @@ db71ef9 and 8798e02. From R21 on, the WNS column gives the worst functional
 path and leaves out scan_en into the register port's clock, which only the
 flow's constraints time (sign-off holds scan_en at 0 by case analysis). S3's
 figures are the sign-off command's own.
+
+From R24 on the top is timed against the slice's corrected views, so its
+figures are not comparable with earlier runs. R24 to R26 stopped at global
+routing, where they were judged; their WNS is on the global routes' estimate,
+which overstates the clock skew in the south band (see the record). R31 and
+R32 give the closing ECO's starting figures on extracted wires, and R32 its
+final ones. S4 is the second of two whole sign-off runs of the slice at
+commit 168a7c4 (the first wrote ``runs/signoff.csv`` with ``--record``).
+``runs/signoff.csv`` is written by the sign-off command's ``--record`` option
+and committed as it comes.

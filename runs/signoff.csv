@@ -15,3 +15,20 @@ qer_slice,setup_slack_ns,0.035869
 qer_slice,synth_cells,22117
 qer_slice,timed_endpoints,22066
 qer_slice,wire_length_um,202943
+qer_top,bench_accepted_per_cycle,1
+qer_top,bench_latency_cycles,17
+qer_top,bench_workload_end_ns,14005
+qer_top,bench_workload_start_ns,10701
+qer_top,cell_area_um2,6669.72
+qer_top,core_area_um2,185531
+qer_top,die_area_um2,186726
+qer_top,excepted_endpoints,384
+qer_top,exceptions,8
+qer_top,hold_slack_ns,0.001648
+qer_top,max_delays_ns,0.943
+qer_top,period_ns,0.943
+qer_top,power_mw,614.108
+qer_top,setup_slack_ns,-0.060082
+qer_top,synth_cells,28716
+qer_top,timed_endpoints,37178
+qer_top,wire_length_um,653945
