@@ -209,8 +209,15 @@ recorded. The levels check took S4 as the slice's run::
 The electrical check failed only on the stale row of T1's slew pins: R32 has
 no pin over the limit. The equivalence and RTL checks compare the slices'
 scan_in pins, which the RTL leaves unread and the east-edge gates now feed;
-the configuration holds scan_in low beside scan_en from commit b694b21, not
-yet run. The RTL check also pairs the delay line's stage registers one index
+the configuration holds scan_in low beside scan_en from commit b694b21. Run
+E1, the equivalence check alone on the same layout at commit 2f72eb5, then
+passed on them and failed only on the stale row::
+
+    FAIL  equiv        6 of 7 items passed, 106 s
+            fail pending/*: nothing fails under the pending row qer_top:equiv: remove the row
+            note: compared only with scan_en = 0, scan_in = 0
+
+The RTL check also pairs the delay line's stage registers one index
 apart from synthesis (``agg_read[2]`` to ``[12]`` in its reading of the RTL,
 ``[3]`` to ``[13]`` in the netlist, of an array declared ``[2:13]`` whose
 element 2 is a wire), and the verdict merge inherits the difference.

@@ -354,6 +354,17 @@ it in this folder.
      - 0
      - 6,670
      - Slice views, repair at global route and the south band
+   * - E1
+     - top
+     - 2f72eb5
+     - sign-off equivalence only
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 6,670
+     - Slice views, repair at global route and the south band
 
 In R5 to R14 the worst setup figure includes the scan output ports and
 scan_en, which the functional constraints timed as ordinary ports until commits
