@@ -217,7 +217,9 @@ passed on them and failed only on the stale row::
             fail pending/*: nothing fails under the pending row qer_top:equiv: remove the row
             note: compared only with scan_en = 0, scan_in = 0
 
-The RTL check also pairs the delay line's stage registers one index
+Run E2, the RTL check alone, passed on those pins too (5 of 6 items) and left
+only the register comparison open under its row. The RTL check pairs the
+delay line's stage registers one index
 apart from synthesis (``agg_read[2]`` to ``[12]`` in its reading of the RTL,
 ``[3]`` to ``[13]`` in the netlist, of an array declared ``[2:13]`` whose
 element 2 is a wire), and the verdict merge inherits the difference.

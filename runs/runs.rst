@@ -365,6 +365,17 @@ it in this folder.
      - -
      - 6,670
      - Slice views, repair at global route and the south band
+   * - E2
+     - top
+     - dedb1a8
+     - sign-off RTL check only
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 6,670
+     - Slice views, repair at global route and the south band
 
 In R5 to R14 the worst setup figure includes the scan output ports and
 scan_en, which the functional constraints timed as ordinary ports until commits
