@@ -27,6 +27,9 @@ module qer_delay_line #(
 
   // The flags hold the verdict valid. They are reset in every stage at once,
   // so no descriptor in flight at a reset reaches the verdict port.
+  // Each stage's registers are declared in its own generate block, and the
+  // arrays below are wires only, so every reader names a register after its
+  // stage (g_stage[5].len_q is stage 5).
   logic        desc [FIRST-1:LAST];
   logic        agg_write [FIRST-1:LAST];
   logic        agg_read [FIRST-1:LAST];
@@ -42,24 +45,28 @@ module qer_delay_line #(
   assign tag[FIRST-1] = in_tag;
 
   for (genvar stage = FIRST; stage <= LAST; stage++) begin : g_stage
+    logic desc_q;
+    logic agg_write_q;
+    logic agg_read_q;
+    logic tick_q;
     logic load;
     logic data_clk;
 
-    assign load = desc[stage-1] | agg_write[stage-1] | agg_read[stage-1];
-
     always_ff @(posedge clk) begin
       if (!rst_n) begin
-        desc[stage] <= 1'b0;
-        agg_write[stage] <= 1'b0;
-        agg_read[stage] <= 1'b0;
-        tick[stage] <= 1'b0;
+        desc_q <= 1'b0;
+        agg_write_q <= 1'b0;
+        agg_read_q <= 1'b0;
+        tick_q <= 1'b0;
       end else begin
-        desc[stage] <= desc[stage-1];
-        agg_write[stage] <= agg_write[stage-1];
-        agg_read[stage] <= agg_read[stage-1];
-        tick[stage] <= tick[stage-1];
+        desc_q <= desc[stage-1];
+        agg_write_q <= agg_write[stage-1];
+        agg_read_q <= agg_read[stage-1];
+        tick_q <= tick[stage-1];
       end
     end
+
+    assign load = desc[stage-1] | agg_write[stage-1] | agg_read[stage-1];
 
     qer_clock_gate u_gate (
       .clk       (clk),
@@ -76,6 +83,10 @@ module qer_delay_line #(
       tag_q <= tag[stage-1];
     end
 
+    assign desc[stage] = desc_q;
+    assign agg_write[stage] = agg_write_q;
+    assign agg_read[stage] = agg_read_q;
+    assign tick[stage] = tick_q;
     assign len[stage] = len_q;
     assign tag[stage] = tag_q;
   end
