@@ -260,3 +260,15 @@ Changes found by runs
        is 949.97 × 196.56 um, 4.8 times as long as tall. Overflow fell to one
        track, and routing and the ECO closed with no violation.
      - run record *Slice views, repair at global route and the south band*
+   * - A6
+     - Placed freely, each aggregate meter spread along the south band with
+       the broadcast and pick wires, up to 380 um, and into the channels
+       between slices. The one-cycle token loop then carried 200 ps of
+       repeaters, and sign-off setup at SS missed by 60.1 ps on 514
+       endpoints, all in the loops.
+     - high
+     - Each meter's loop registers and their fan-in cones are fenced in
+       10.8 × 17.28 um beside the foot of the middle channel. The dropped
+       counters stay free, so global routing keeps its single track of
+       overflow.
+     - run record *Aggregate meter fences*, sign-off setup at SS

@@ -336,6 +336,19 @@ violation. Placement blockages over the channels were tried first and rejected,
 because the logic that they kept out of the channels went into the bands and
 overflow rose (run record *Top congestion in the channels between slices*).
 
+Each aggregate meter's token loop is placed in a fence of its own in the
+lower 64 rows of the south band, twelve fences to the west of the middle
+channel's foot and twelve to the east, 10.8 um wide with 1.296 um between
+them and 8.64 um left open beside the channel for the merge register and the
+pick. A fence holds the meter's tokens, burst and rate registers, their clock
+gates and the gates of their fan-in cones that no other meter shares. Placed
+freely, the bank was spread bit by bit along the broadcast and pick wires, so
+one meter spanned up to 380 um and reached 110 um up the channels, and its
+token loop missed setup by 60 ps with 200 ps of repeaters. The dropped
+counters stay outside the fences, because fences that held whole meters
+packed the cells to 54% and overflowed global routing by 940 tracks inside
+them (run record *Aggregate meter fences*).
+
 Pins and layers
 ~~~~~~~~~~~~~~~
 

@@ -15,6 +15,89 @@ source $::env(FLOW_DIR)/common/supplies.tcl
 source $::env(FLOW_DIR)/common/clock_gates.tcl
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_routing_layer-$max_routing_layer
 
+# Gather each aggregate meter's token loop
+# A meter owns its loop registers and their clock gates, and every gate in their fan-in cones that no
+# other meter's cone reaches. The walk stops at registers, slices and ports, so the broadcast from the
+# merge stays free.
+set block [ord::get_db_block]
+set meter_seeds {}
+foreach inst [$block getInsts] {
+    if {[regexp $meter_regexp [$inst getName] -> meter part]
+            && [lsearch -exact $meter_fence_parts [lindex [split $part {.\\[$}] 0]] >= 0} {
+        set owner([$inst getName]) $meter
+        lappend meter_seeds $inst $meter
+    }
+}
+foreach {seed meter} $meter_seeds {
+    set queue [list $seed]
+    while {[llength $queue]} {
+        set inst [lindex $queue end]
+        set queue [lrange $queue 0 end-1]
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {![$iterm isInputSignal] || [$iterm isClocked] || $net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+                continue
+            }
+            foreach driver [$net getITerms] {
+                set cell [$driver getInst]
+                set master [$cell getMaster]
+                if {![$driver isOutputSignal] || [$master isBlock] || [$master isSequential]} {
+                    continue
+                }
+                set name [$cell getName]
+                if {[info exists owner($name)]} {
+                    if {$owner($name) ne $meter} {
+                        set owner($name) shared
+                    }
+                    continue
+                }
+                set owner($name) $meter
+                lappend queue $cell
+            }
+        }
+    }
+}
+set meter_cells [dict create]
+foreach name [array names owner] {
+    if {$owner($name) ne "shared"} {
+        dict lappend meter_cells $owner($name) [$block findInst $name]
+    }
+}
+
+# Fence the loops beside the foot of the middle channel
+# Meters of the lower half stand to the west of the channel, the rest to the east, each nearer the channel
+# the higher its number within its half.
+set slices [lsort -integer -index 0 [lmap inst [$block getInsts] {
+    expr {[$inst isBlock] ? [list [[$inst getBBox] xMin] $inst] : [continue]}}]]
+set west [[lindex $slices [expr {$slice_count / 2 - 1}] 1] getBBox]
+set east [[lindex $slices [expr {$slice_count / 2}] 1] getBBox]
+set dbu [$block getDbUnitsPerMicron]
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+set fence_width [expr {round($meter_fence_width * $dbu)}]
+set fence_gap [expr {round($meter_fence_gap * $dbu)}]
+set fence_opening [expr {round($meter_fence_opening * $dbu)}]
+set fence_bottom [[$block getCoreArea] yMin]
+set fence_top [expr {$fence_bottom + $meter_fence_rows * $row_height}]
+set meters [lsort -integer [dict keys $meter_cells]]
+set half [expr {[llength $meters] / 2}]
+foreach meter $meters {
+    if {$meter < $half} {
+        set x2 [expr {[$west xMax] - $fence_opening - ($half - 1 - $meter) * ($fence_width + $fence_gap)}]
+        set x1 [expr {$x2 - $fence_width}]
+    } else {
+        set x1 [expr {[$east xMin] + $fence_opening + ($meter - $half) * ($fence_width + $fence_gap)}]
+        set x2 [expr {$x1 + $fence_width}]
+    }
+    set region [odb::dbRegion_create $block "meter_$meter"]
+    odb::dbBox_create $region $x1 $fence_bottom $x2 $fence_top
+    $region setRegionType EXCLUSIVE
+    set group [odb::dbGroup_create $region "meter_$meter"]
+    foreach inst [dict get $meter_cells $meter] {
+        $group addInst $inst
+    }
+}
+puts "place: [llength $meters] meter loops fenced, [llength [array names owner]] cells, [llength [lsearch -all [lmap name [array names owner] {set owner($name)}] shared]] shared"
+
 # Place globally, timing driven
 global_placement -timing_driven -density $place_density -random_seed $place_seed
 

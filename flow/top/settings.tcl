@@ -79,6 +79,20 @@ set scan_exclude {*_sync.meta$* *_reset.meta$* *_reset.rst_out_n$*}
 # the channel between slices 2 and 3 to 143% of what detailed routing can fill at 0.55, and left
 # 1,743 router violations there. A lower target spreads it along the south band.
 set place_density 0.40
+
+# Each aggregate meter's token loop is fenced in the south band beside the middle channel. Placed freely,
+# the bank spread bit by bit along the pick and broadcast wires, so one meter spanned up to 380 um and its
+# loop crossed channels with 200 ps of repeaters. A fence of 10.8 x 17.28 um holds the tokens, burst and
+# rate registers, their clock gates and their fan-in cones (about 75 um2 of cells). The dropped counters
+# stay free, because fences that held whole meters at 54% overflowed global routing by 940 tracks inside
+# them. Gaps of 1.296 um take the repair buffers, an opening of 8.64 um on each side of the channel's foot
+# keeps the merge and the pick beside it, and the band's top 20 rows stay open for the slices' taps.
+set meter_regexp {^u_agg_bank\.g_meter\\\[(\d+)\\\]\.u_meter\.(.*)}
+set meter_fence_parts {tokens burst rate dropped u_tokens_gate u_burst_gate u_rate_gate}
+set meter_fence_width 10.8
+set meter_fence_rows 64
+set meter_fence_gap 1.296
+set meter_fence_opening 8.64
 set place_seed 1
 set setup_margin 0
 
