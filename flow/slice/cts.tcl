@@ -8,7 +8,10 @@ source $::env(FLOW_DIR)/common/timing.tcl
 source $::env(FLOW_DIR)/common/supplies.tcl
 source $::env(FLOW_DIR)/common/clock_tree.tcl
 source $::env(FLOW_DIR)/common/reports.tcl
-set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_routing_layer-$max_routing_layer
+# Price the tree's wires on the layers that routing gives the clock
+# Priced on M2 to M6 and routed on M4 to M6, the upper tree read 10 to 20 ps slower than routed,
+# unevenly from branch to branch, so the routed skew came out 22 ps where the estimate gave 12.
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $clock_min_routing_layer-$max_routing_layer
 
 # Estimate clock wires on M5, where the tree is routed
 set_wire_rc -clock -layer $clock_wire_layer
@@ -44,7 +47,7 @@ estimate_parasitics -placement
 read_sdc $::env(SDC)
 estimate_parasitics -placement
 repair_timing -setup -setup_margin $cts_setup_margin
-repair_timing -hold -hold_margin $hold_margin
+repair_timing -hold -hold_margin [expr {$hold_margin + $clock_tree_hold_allowance}]
 detailed_placement
 check_placement
 

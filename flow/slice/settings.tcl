@@ -82,6 +82,10 @@ set memory_clock_wire_driver BUFx16f_ASAP7_75t_L
 # extraction does, so the routed offsets land at or above 25 ps at FF.
 set memory_clock_offset {slow 38 fast 24}
 set memory_clock_largest_offset {slow 80 fast 50}
+# Hold at the tree keeps this much over the repair margin. The balanced tree clocks the idle flags
+# at the mean, where the tree builder's own balance clocked them early, and the scan input path into
+# them reads about 10 ps worse routed than on the placement estimate.
+set clock_tree_hold_allowance 4
 
 # Repair after the tree
 # The hold margin covers the next revision's 10 ps hold uncertainty and the few picoseconds that
