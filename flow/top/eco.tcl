@@ -24,20 +24,38 @@ report_stage eco_before
 
 # Repair transitions, then setup and hold, on the routed wires
 # Margins: slew and load in percent of each limit, setup and hold in ps
-# A hold margin just under zero keeps the repair from padding ends that already meet hold: at zero it
-# added 982 buffers to a top with no hold miss, and their routes did not close at the foot of the
-# middle channel.
-set eco_slew_margin 2
+# Sign-off read up to 6 ps less hold at FF and 1 ps more transition than this session on the fenced top,
+# so both margins cover that. Hold repair pads only the ends that miss its margin: with padding kept in
+# hand elsewhere too, a margin of 4 ps added 3,831 buffers for 164 ends.
+set eco_slew_margin 5
 set eco_cap_margin 10
 set eco_setup_margin 5
-set eco_hold_margin -0.1
+set eco_hold_margin 7
 
 set before [eco_net_signatures]
 set masters_before [eco_masters]
 global_route -start_incremental
 repair_design -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin
 repair_timing -setup -setup_margin $eco_setup_margin
-repair_timing -hold -hold_margin $eco_hold_margin
+repair_timing -hold -hold_margin $eco_hold_margin -hold_missed_only
+
+# Pad scan inputs that meet hold narrowly
+# A scan input carries only shift paths, with a whole shift period of setup slack. On the hops between
+# meters' dropped counters, whose gated clocks run far up the middle channel, sign-off read up to 6 ps
+# less hold than this session, so every scan input under its own margin gets one delay cell.
+set scan_hold_margin 8
+set scan_hold_cell BUFx2_ASAP7_75t_L
+set padded 0
+foreach path_end [find_timing_paths -path_delay min -corner fast -group_path_count 100000 \
+        -endpoint_path_count 1 -slack_max $scan_hold_margin] {
+    set pin [$path_end pin]
+    if {[get_property $pin lib_pin_name] eq "SI"} {
+        insert_buffer -buffer_cell $scan_hold_cell -load_pins [list $pin] -buffer_name scan_hold \
+            -net_name scan_hold
+        incr padded
+    }
+}
+puts "eco: $padded scan inputs padded"
 
 # Legalize only new and resized cells
 eco_lock_unchanged $masters_before
