@@ -446,3 +446,6 @@ signoff: all
 	signoff run signoff/qer_top.toml --out $(BUILD)/signoff/qer_top || status=1; \
 	$(MAKE) --no-print-directory signoff-scripts || status=1; \
 	exit $$status
+
+# Revision B0
+include flow/b0.mk
