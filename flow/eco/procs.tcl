@@ -180,13 +180,26 @@ proc eco_counted_masters {} {
     return $masters
 }
 
-# Pins whose transition is over their limit, at any corner
+# Pins whose transition is over their limit, at any corner, as {data clock}
+# The clock tree is kept as it is, so its pins are counted apart.
 proc eco_slew_violations {report} {
     report_check_types -max_slew -violators > $report
     set file [open $report]
-    set count [regexp -all -line {\(VIOLATED\)} [read $file]]
+    set data 0
+    set clock 0
+    foreach line [split [read $file] \n] {
+        if {![regexp {^(\S+)\s.*\(VIOLATED\)} $line -> name]} {
+            continue
+        }
+        set pin [get_pins -quiet $name]
+        if {$pin ne "" && [sta::is_clock $pin]} {
+            incr clock
+        } else {
+            incr data
+        }
+    }
     close $file
-    return $count
+    return [list $data $clock]
 }
 
 # Endpoints under a hold slack at the fast corner, each with its setup slack at the slow corner
@@ -232,7 +245,7 @@ proc eco_figures {stage hold_corner setup_corner} {
             $setup_failing $setup_corner] \
         [format "hold wns %.1f ps, tns %.1f ps, %d failing endpoints (%s)" $hold_worst $hold_total $hold_failing \
             $hold_corner] \
-        [format "transitions over the limit %d pins" $slews]]
+        [format "transitions over the limit on %d data pins and %d clock pins" {*}$slews]]
     set file [open $::env(OUT)/$stage.eco w]
     foreach line $lines {
         puts "eco: $stage: $line"

@@ -26,9 +26,12 @@ remove_fillers
 
 # Repair data transitions first, on the routed wires
 # Margins: slew and load in percent of each limit, setup and hold in ps
+# The flow's own extraction of the routed A0 top read some transitions 15% over what the sign-off
+# extraction reads, and the repaired nets are timed on estimates until they are routed, so the slew
+# margin is wide.
 # Setup-critical ends are those under 20 ps of setup slack. The hold margin covers the 4 to 6 ps
 # by which flat timing across the top reads the slice's own hold paths worse than the slice alone.
-set eco_slew_margin 2
+set eco_slew_margin 15
 set eco_cap_margin 10
 set eco_setup_margin 0
 set eco_tight_setup 20
