@@ -29,16 +29,25 @@ slice-b0: $(SLICE_B0)/final.gds
 top-b0: $(TOP_B0)/final.gds
 b0-views: $(SLICE_B0_VIEWS)
 
-# Slice ECO, at the slow and fast corners together
-SLICE_B0_ENV = TOP=qer_slice SDC=$(SLICE_B0_SDC) OUT=$(SLICE_B0) ECO_START=$(SLICE_B0_START) \
-  ECO_SPEF_SLOW=$(SLICE_B0_SPEF_SLOW) ECO_SPEF_FAST=$(SLICE_B0_SPEF_FAST)
+# Slice ECO, at the slow and fast corners together, in two passes
+# The first pass repairs on A0's parasitics and the estimates of the nets that it changes. The second
+# starts from the first's routed database and the flow's extraction of it, and repairs what the new
+# routes moved.
+SLICE_B0_ENV = TOP=qer_slice SDC=$(SLICE_B0_SDC) OUT=$(SLICE_B0)
 
 $(SLICE_B0)/eco_b0.inputs: FORCE $(SLICE_B0_START)
 	$(call content_stamp,$(SLICE_B0_START) $(SLICE_B0_SPEF_SLOW) $(SLICE_B0_SPEF_FAST) $(SLICE_SDC_FILES) \
 	  $(SLICE_B0_SDC_FILES) $(wildcard flow/slice/settings.tcl flow/slice/eco_b0.tcl flow/eco/*.tcl flow/common/*.tcl),$(LIBS_SS) $(LIBS_FF))
 
-$(SLICE_B0)/final.odb: $(SLICE_B0)/eco_b0.inputs
-	$(SLICE_B0_ENV) $(SLICE_CORNERS) $(call PNR_RUN,flow/slice/eco_b0.tcl,$(SLICE_B0)/eco_b0)
+$(SLICE_B0)/eco_b0_1.odb: $(SLICE_B0)/eco_b0.inputs
+	$(SLICE_B0_ENV) $(SLICE_CORNERS) ECO_PASS=eco_b0_1 ECO_RESULT=eco_b0_1 ECO_START=$(SLICE_B0_START) \
+	  ECO_SPEF_SLOW=$(SLICE_B0_SPEF_SLOW) ECO_SPEF_FAST=$(SLICE_B0_SPEF_FAST) \
+	  $(call PNR_RUN,flow/slice/eco_b0.tcl,$(SLICE_B0)/eco_b0_1)
+
+$(SLICE_B0)/final.odb: $(SLICE_B0)/eco_b0_1.odb
+	$(SLICE_B0_ENV) $(SLICE_CORNERS) ECO_PASS=eco_b0_2 ECO_RESULT=final ECO_START=$(SLICE_B0)/eco_b0_1.odb \
+	  ECO_SPEF_SLOW=$(SLICE_B0)/eco_b0_1.spef ECO_SPEF_FAST=$(SLICE_B0)/eco_b0_1.spef \
+	  $(call PNR_RUN,flow/slice/eco_b0.tcl,$(SLICE_B0)/eco_b0_2)
 
 $(SLICE_B0)/final.def: $(SLICE_B0)/final.odb ;
 $(SLICE_B0)/final.spef: $(SLICE_B0)/final.odb ;
@@ -68,10 +77,9 @@ $(SLICE_B0)/qer_slice_fast.lib: $(SLICE_B0)/abstract.inputs
 
 $(SLICE_B0)/qer_slice.lef: $(SLICE_B0)/qer_slice_slow.lib ;
 
-# Top ECO on the slice's B0 views, at the slow and fast corners together
+# Top ECO on the slice's B0 views, at the slow and fast corners together, in two passes as the slice's
 # The slice's LEF comes with its B0 views; the ECO moves no pin of the slice.
-TOP_B0_ENV = TOP=qer_top SDC=$(TOP_B0_SDC) OUT=$(TOP_B0) ECO_START=$(TOP_B0_START) \
-  ECO_SPEF_SLOW=$(TOP_B0_SPEF_SLOW) ECO_SPEF_FAST=$(TOP_B0_SPEF_FAST) LIBS="$(LIBS_SS)" LIBS_FAST="$(LIBS_FF)" \
+TOP_B0_ENV = TOP=qer_top SDC=$(TOP_B0_SDC) OUT=$(TOP_B0) LIBS="$(LIBS_SS)" LIBS_FAST="$(LIBS_FF)" \
   BLOCK_LEFS=$(SLICE_B0)/qer_slice.lef BLOCK_LIBS=$(SLICE_B0)/qer_slice_slow.lib \
   BLOCK_LIBS_FAST=$(SLICE_B0)/qer_slice_fast.lib
 
@@ -79,8 +87,15 @@ $(TOP_B0)/eco_b0.inputs: FORCE $(TOP_B0_START) $(SLICE_B0_VIEWS)
 	$(call content_stamp,$(TOP_B0_START) $(TOP_B0_SPEF_SLOW) $(TOP_B0_SPEF_FAST) $(SLICE_B0_VIEWS) $(TOP_SDC_FILES) \
 	  $(TOP_B0_SDC_FILES) $(wildcard flow/top/settings.tcl flow/top/eco_b0.tcl flow/eco/*.tcl flow/common/*.tcl),$(LIBS_SS) $(LIBS_FF))
 
-$(TOP_B0)/final.odb: $(TOP_B0)/eco_b0.inputs
-	$(TOP_B0_ENV) $(call PNR_RUN,flow/top/eco_b0.tcl,$(TOP_B0)/eco_b0)
+$(TOP_B0)/eco_b0_1.odb: $(TOP_B0)/eco_b0.inputs
+	$(TOP_B0_ENV) ECO_PASS=eco_b0_1 ECO_RESULT=eco_b0_1 ECO_START=$(TOP_B0_START) \
+	  ECO_SPEF_SLOW=$(TOP_B0_SPEF_SLOW) ECO_SPEF_FAST=$(TOP_B0_SPEF_FAST) \
+	  $(call PNR_RUN,flow/top/eco_b0.tcl,$(TOP_B0)/eco_b0_1)
+
+$(TOP_B0)/final.odb: $(TOP_B0)/eco_b0_1.odb
+	$(TOP_B0_ENV) ECO_PASS=eco_b0_2 ECO_RESULT=final ECO_START=$(TOP_B0)/eco_b0_1.odb \
+	  ECO_SPEF_SLOW=$(TOP_B0)/eco_b0_1.spef ECO_SPEF_FAST=$(TOP_B0)/eco_b0_1.spef \
+	  $(call PNR_RUN,flow/top/eco_b0.tcl,$(TOP_B0)/eco_b0_2)
 
 $(TOP_B0)/final.def: $(TOP_B0)/final.odb ;
 $(TOP_B0)/final.spef: $(TOP_B0)/final.odb ;
@@ -132,11 +147,11 @@ signoff-scripts-b0:
 	  view=$$([ $$corner = SS ] && echo slow || echo fast); \
 	  $(MAKE) --no-print-directory measure-run MEASURE_ODB=$(SLICE_B0)/final.odb MEASURE_CORNER=$$corner \
 	    MEASURE_PARTS="$$parts" MEASURE_SPEF='$$(SLICE_B0_SPEF_'$$corner')' \
-	    MEASURE_REPAIR_LOGS="$(SLICE)/cts.log $(SLICE)/grt.log $(SLICE_B0)/eco_b0.log" \
+	    MEASURE_REPAIR_LOGS="$(SLICE)/cts.log $(SLICE)/grt.log $(SLICE_B0)/eco_b0_1.log $(SLICE_B0)/eco_b0_2.log" \
 	    MEASURE_OUT=$(CHECKS_B0)/measure/slice_$$corner || status=1; \
 	  $(MAKE) --no-print-directory measure-run MEASURE_LEVEL=top MEASURE_ODB=$(TOP_B0)/final.odb MEASURE_CORNER=$$corner \
 	    MEASURE_PARTS="$$parts" MEASURE_SPEF='$$(TOP_B0_SPEF_'$$corner')' MEASURE_BLOCK_LIBS=$(SLICE_B0)/qer_slice_$$view.lib \
-	    MEASURE_REPAIR_LOGS="$(TOP)/cts.log $(TOP)/grt.log $(TOP)/eco.log $(TOP_B0)/eco_b0.log" \
+	    MEASURE_REPAIR_LOGS="$(TOP)/cts.log $(TOP)/grt.log $(TOP)/eco.log $(TOP_B0)/eco_b0_1.log $(TOP_B0)/eco_b0_2.log" \
 	    MEASURE_OUT=$(CHECKS_B0)/measure/top_$$corner || status=1; \
 	done; \
 	for mode in func shift; do for corner in SS FF; do \
