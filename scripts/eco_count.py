@@ -73,8 +73,12 @@ def read_statement(path, number, words, components, patterns):
 
 
 def count_changes(start, final):
-    """Names of the changed instances by kind; a resized cell that also moved counts as resized."""
+    """Names of the changed instances by kind, and the resized ones that also moved.
+
+    Each changed instance counts once: a resized cell that also moved counts as resized.
+    """
     changes = {kind: [] for kind in KINDS}
+    shifted = []
     for name, cell in final.items():
         if cell is None:
             continue
@@ -83,12 +87,14 @@ def count_changes(start, final):
             changes["added"].append(name)
         elif before[0] != cell[0]:
             changes["resized"].append(name)
+            if before[1:] != cell[1:]:
+                shifted.append(name)
         elif before[1:] != cell[1:]:
             changes["moved"].append(name)
     for name, cell in start.items():
         if cell is not None and final.get(name) is None:
             changes["removed"].append(name)
-    return changes
+    return changes, shifted
 
 
 def main():
@@ -118,13 +124,14 @@ def main():
     if instances == 0:
         print(f"{label}: FAIL, the starting layout has no counted instance")
         return 1
-    changes = count_changes(start, final)
+    changes, shifted = count_changes(start, final)
     changed = sum(len(names) for names in changes.values())
     share = changed / instances
 
     print(f"{label}: {instances} instances in the start, fillers and taps aside")
     for kind in KINDS:
         print(f"{label}: {kind:8} {len(changes[kind]):6}")
+    print(f"{label}: resized cells that also moved: {len(shifted)}")
     print(f"{label}: changed  {changed:6}, {share:.2%} against at most {args.share:.0%}")
     if args.list:
         with open(args.list, "w", encoding="utf-8") as listing:

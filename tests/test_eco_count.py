@@ -34,6 +34,7 @@ def test_broken_eco_fails():
     assert run.returncode == 1
     assert figures == {"added": 2, "resized": 1, "moved": 1, "removed": 1}
     assert "12 instances in the start" in run.stdout
+    assert "resized cells that also moved: 0" in run.stdout
     assert run.stdout.splitlines()[-1] == "eco count case: FAIL, 5 changed instances exceed 3% of 12"
 
 
@@ -42,13 +43,14 @@ def test_three_percent_passes(tmp_path):
     fillers = [(f"FILLER_{index}", "FILLER_ASAP7_75t_R", 50000 + 216 * index) for index in range(20)]
     write_def(tmp_path / "start.def", cells + fillers)
     changed = list(cells)
-    changed[3] = ("_3_", "NAND2x2_ASAP7_75t_R", 432 * 3)
+    changed[3] = ("_3_", "NAND2x2_ASAP7_75t_R", 432 * 3 + 54)
     changed[7] = ("_7_", "NAND2x1_ASAP7_75t_R", 432 * 7 + 216)
     changed.append(("eco_b0_hold_1", "BUFx2_ASAP7_75t_R", 60000))
     write_def(tmp_path / "final.def", changed)
     run, figures = count(tmp_path / "start.def", tmp_path / "final.def")
     assert run.returncode == 0
     assert figures == {"added": 1, "resized": 1, "moved": 1, "removed": 0}
+    assert "resized cells that also moved: 1" in run.stdout
     assert run.stdout.splitlines()[-1] == "eco count case: PASS"
 
 
