@@ -21,6 +21,13 @@ TOP_B0_START_DEF ?= $(TOP)/final.def
 TOP_B0_SPEF_SLOW ?= $(TOP_SPEF_SS)
 TOP_B0_SPEF_FAST ?= $(TOP_SPEF_FF)
 
+# Parasitics without their date line, so that a new extraction of the same layout reruns nothing
+define spef_digest
+	@mkdir -p $(@D)
+	@{ for file in $(1); do grep -v '^\*DATE' "$$file" | sha256sum; done; } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "digest: $@ changed"; fi
+endef
+
 .PHONY: b0 slice-b0 top-b0 b0-views b0-counts signoff-b0 signoff-scripts-b0 test-b0
 b0: slice-b0 top-b0 b0-views b0-counts
 SLICE_B0_VIEWS = $(SLICE_B0)/qer_slice.lef $(SLICE_B0)/qer_slice_slow.lib $(SLICE_B0)/qer_slice_typical.lib \
@@ -35,8 +42,11 @@ b0-views: $(SLICE_B0_VIEWS)
 # routes moved.
 SLICE_B0_ENV = TOP=qer_slice SDC=$(SLICE_B0_SDC) OUT=$(SLICE_B0)
 
-$(SLICE_B0)/eco_b0.inputs: FORCE $(SLICE_B0_START)
-	$(call content_stamp,$(SLICE_B0_START) $(SLICE_B0_SPEF_SLOW) $(SLICE_B0_SPEF_FAST) $(SLICE_SDC_FILES) \
+$(SLICE_B0)/start_spef.digest: FORCE
+	$(call spef_digest,$(SLICE_B0_SPEF_SLOW) $(SLICE_B0_SPEF_FAST))
+
+$(SLICE_B0)/eco_b0.inputs: FORCE $(SLICE_B0_START) $(SLICE_B0)/start_spef.digest
+	$(call content_stamp,$(SLICE_B0_START) $(SLICE_B0)/start_spef.digest $(SLICE_SDC_FILES) \
 	  $(SLICE_B0_SDC_FILES) $(wildcard flow/slice/settings.tcl flow/slice/eco_b0.tcl flow/eco/*.tcl flow/common/*.tcl),$(LIBS_SS) $(LIBS_FF))
 
 $(SLICE_B0)/eco_b0_1.odb: $(SLICE_B0)/eco_b0.inputs
@@ -83,8 +93,11 @@ TOP_B0_ENV = TOP=qer_top SDC=$(TOP_B0_SDC) OUT=$(TOP_B0) LIBS="$(LIBS_SS)" LIBS_
   BLOCK_LEFS=$(SLICE_B0)/qer_slice.lef BLOCK_LIBS=$(SLICE_B0)/qer_slice_slow.lib \
   BLOCK_LIBS_FAST=$(SLICE_B0)/qer_slice_fast.lib
 
-$(TOP_B0)/eco_b0.inputs: FORCE $(TOP_B0_START) $(SLICE_B0_VIEWS)
-	$(call content_stamp,$(TOP_B0_START) $(TOP_B0_SPEF_SLOW) $(TOP_B0_SPEF_FAST) $(SLICE_B0_VIEWS) $(TOP_SDC_FILES) \
+$(TOP_B0)/start_spef.digest: FORCE
+	$(call spef_digest,$(TOP_B0_SPEF_SLOW) $(TOP_B0_SPEF_FAST))
+
+$(TOP_B0)/eco_b0.inputs: FORCE $(TOP_B0_START) $(TOP_B0)/start_spef.digest $(SLICE_B0_VIEWS)
+	$(call content_stamp,$(TOP_B0_START) $(TOP_B0)/start_spef.digest $(SLICE_B0_VIEWS) $(TOP_SDC_FILES) \
 	  $(TOP_B0_SDC_FILES) $(wildcard flow/top/settings.tcl flow/top/eco_b0.tcl flow/eco/*.tcl flow/common/*.tcl),$(LIBS_SS) $(LIBS_FF))
 
 $(TOP_B0)/eco_b0_1.odb: $(TOP_B0)/eco_b0.inputs
