@@ -1,0 +1,187 @@
+Revision B0 ECO on the S4 slice and the R32 top
+===============================================
+
+This is a draft record. The B0 ECO stages (``flow/slice/eco_b0.tcl``,
+``flow/top/eco_b0.tcl``, commit 4edce68) ran on copies of A0's routed
+databases, not on a new flow run:
+
+- run B1, the slice: the layout that sign-off run S4 passed (the R20 layout,
+  ``final.odb`` and ``final.def`` of 20 December 19:21), with S4's sign-off
+  extraction;
+- run B2, the top: the R32 layout (``final.odb`` and ``final.def`` of
+  21 December 00:46), with the sign-off extraction of run T2, and the slice's
+  B0 views from B1.
+
+Newer A0 databases will replace both. Each stage takes its start and its
+parasitics from make variables (``SLICE_B0_START``, ``SLICE_B0_SPEF_SLOW`` and
+the like in ``flow/b0.mk``), so B1 and B2 can be rerun on them unchanged.
+
+Each level runs two passes. The first repairs transitions (15% slew margin,
+buffers of four drives and more), then hold where setup has room, then the
+remaining hold ends on segments that no setup-critical path shares, and
+restores setup only where the fixes took it below zero or below A0's own
+figure. The second pass does the same on the flow's extraction of the first
+pass's routes, with no slew margin. Clock nets and the cells that drive them
+are dont_touch, and registers, clock gates, memories and slices take no other
+master.
+
+Slice, run B1
+-------------
+
+Before is a run of the sign-off command's slack, electrical and sdc checks on
+the S4 slice with a draft of the B0 configuration, which failed hold at one
+end::
+
+    fail hold/func/FF: -0.000357 ns (at least 0), scan_in[1] to u_idle.idle[107][0]$_SDFF_PP0_/SI;
+    1 of 10894 endpoints miss, by 0.000357 ns in all
+
+After is the sign-off command on the B1 slice (``--only slack,electrical,frozen``)::
+
+    PASS  frozen       6 of 6 items passed, 186 s
+    FAIL  electrical   11 of 13 items passed, 503 s
+            fail slew/func/SS: 8 pins over; worst memory_clock_buffer_3/Y 0.1156 ns (at most 0.11), ...
+    PASS  slack        36 of 36 items passed, 504 s
+    figures: period_ns=0.943 setup_slack_ns=0.035841 hold_slack_ns=0.006008
+
+.. list-table::
+   :header-rows: 1
+
+   * - Slice figure
+     - A0 (S4 layout)
+     - B0 (B1)
+   * - hold WNS at FF, 10 ps uncertainty (ps)
+     - -0.4
+     - +6.0
+   * - hold TNS at FF (ps)
+     - -0.4
+     - 0.0
+   * - failing hold endpoints at FF
+     - 1
+     - 0
+   * - data pins over 110 ps
+     - 0
+     - 0
+   * - clock pins over 110 ps at SS
+     - 8
+     - 8
+   * - setup WNS at SS (ps)
+     - +35.9
+     - +35.8
+   * - setup TNS at SS (ps)
+     - 0.0
+     - 0.0
+   * - instances added, resized, moved, removed
+     - \-
+     - 32, 1, 0, 0 (0.12% of 27,320)
+
+The one hold miss was ``scan_in[1]`` to ``u_idle.idle[107][0]$_SDFF_PP0_/SI``
+(-0.34 ps), which the repair mended by resizing the port buffer ``input4043``.
+The ECO then brought the 28 ends under its 6 ps hold margin to it with one
+buffer each, and the second pass added one more. No end under the margin had a
+setup slack under 20 ps, so no hold fix met a setup-critical end. The count
+script and the sign-off command's frozen figures agree (32 added, 1 resized).
+
+The electrical check fails on the outputs of the eight memory clock buffers,
+113.1 to 115.6 ps at SS (77 ps at TT). These are clock nets, which B0 keeps as
+A0 built them, and the sign-off command holds every pin to the 110 ps limit.
+They can only be met in A0, with a stronger memory clock buffer or a shorter
+feed.
+
+Top, run B2
+-----------
+
+Before is R32 with the B0 constraints on T2's extraction, timed in the ECO's
+own session; T2's own figures for setup were -60.1 ps and -12,350 ps. After is the sign-off command on the B2 top with the B1 slice's
+views (``--only slack,electrical,frozen``)::
+
+    PASS  frozen       6 of 6 items passed, 359 s
+    PASS  electrical   13 of 13 items passed, 940 s
+    FAIL  slack        41 of 42 items passed, 941 s
+            fail setup/func/SS: -0.060045 ns (at least 0), u_agg_bank.g_meter[10].u_meter.burst[13]$_DFF_P_/QN
+            to u_agg_bank.g_meter[10].u_meter.tokens[23]$_DFF_P_/D; 518 of 18431 endpoints miss, by 12.27 ns in all
+    figures: period_ns=0.943 setup_slack_ns=-0.060045 hold_slack_ns=0.002327
+
+The top still misses setup in the aggregate meters' one-cycle loops, as A0
+does (T2: -60.1 ps on 514 endpoints, 12.35 ns), and A0 has to close that. B2
+is judged on hold, transitions and the count, which all pass.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Top figure
+     - A0 (R32)
+     - B0 (B2)
+   * - hold WNS at FF, 10 ps uncertainty (ps)
+     - -3.4
+     - +2.3
+   * - hold TNS at FF (ps)
+     - -6.2
+     - 0.0
+   * - failing hold endpoints at FF
+     - 2
+     - 0
+   * - data pins over 110 ps at SS
+     - 7
+     - 0 (worst 102.1 ps)
+   * - setup WNS at SS (ps)
+     - -60.7
+     - -60.0
+   * - setup TNS at SS (ps)
+     - -13,131.7
+     - -12,270
+   * - instances added, resized, moved, removed
+     - \-
+     - 34, 38, 0, 0 (0.16% of 43,782)
+
+The two hold misses were scan inputs, ``u_verdict_merge.merge_len[15]`` (-3.4 ps)
+and ``u_agg_bank.g_meter[1].u_meter.tokens[13]`` (-2.8 ps). The worst
+transitions were clock-gate enables, 133.0 ps at
+``g_report[2].u_hop.g_upstream.u_buffer.u_main_gate.u_icg/ENA``. One hold fix
+met a setup-critical end, listed by the stage in ``eco_b0_1.setup_hold.tsv``::
+
+    eco: tight end u_agg_bank.g_meter[11].u_meter.tokens[13]$_DFF_P_/D: hold 0.1 to 13.1 ps,
+    setup -17.0 to -17.0 ps: buffer hold19489 on a segment with over 50 ps of setup slack
+
+Its buffer went on a branch of the hold path that the failing setup paths do
+not share, and the end's setup slack did not move. The sign-off command's
+frozen figures give 4 moved cells beside the 38 resized: they are resized
+cells that the legalizer also shifted, which the count script counts once, as
+resized.
+
+A first version repaired transitions with two-drive buffers and in one pass.
+On the flow's extraction of its routes 9 data pins were over 110 ps, worst
+135.9 ps at ``_47601_/A``, and the sign-off extraction read the same pins
+(138.8 ps): a new BUFx2 drove a net that the router made 14 fF long. Barring
+buffers under four drives and a second pass on the routed wires left none.
+
+Project checks on B0
+--------------------
+
+``make signoff-scripts-b0`` ran on B1 and B2 with the sign-off extraction of
+both. Flat timing passes in both modes at SS and FF for the slice alone and
+for the top with its eight B1 slices, but for the top's functional setup at SS
+(-60.6 ps on 522 endpoints, the same aggregate loops). Flat hold at FF is
++6.0 ps for the slice alone and +2.3 ps for the top with its slices::
+
+    flat: qer_top func FF setup WNS 232.9 ps TNS 0.0 ps (0 endpoints), hold WNS 2.3 ps TNS 0.0 ps (0 endpoints) (36 s)
+
+The layout targets pass (SLVT 4.09% and 6.40%, hold buffers 0.96% and 1.86%
+of cell area, slice utilization 53.28%, channels 11.664 um at most) but for
+clock skew, which the ECO does not touch: 22.0 ps in the slice against 20 ps
+at SS, and 31.0 ps at SS and 27.0 ps at FF at the top against 25 ps, as in A0.
+
+What was not run
+----------------
+
+- The whole sign-off command on either B0 level. B1 ran the slack,
+  electrical and frozen checks, and an earlier B1 version (one pass, BUFx2
+  allowed) also the sdc check, which passed with the B0 constraints. B2 ran
+  the slack, electrical and frozen checks.
+- DRC, LVS, antenna, equivalence, gate-level simulation, power and IR drop on
+  B0. The router reported no violation after each pass, and each GDS was
+  written, but neither was checked further.
+- The B0 rows of ``runs/signoff.csv``, which a recorded whole run writes.
+- B1 has no hold fix that met a setup-critical end, so the slice's stage ran
+  that branch only in a trial with a 300 ps setup-critical margin, where one
+  memory input (``u_command.g_table[0].u_table.u_ram/ce_in``) took a buffer
+  beside the endpoint and kept its setup slack over the floor.
