@@ -130,9 +130,11 @@ b0-counts: $(SLICE_B0)/final.def $(TOP_B0)/final.def
 
 # Sign-off of B0 and the project's checks on its databases
 # Runs after A0's sign-off, whose parasitics the ECOs start from. The slice first: the top's run reads
-# the slice's verdict.
-signoff-b0: b0
+# the slice's verdict. Each step runs whatever the one before gave, and the target fails at the end
+# when any step failed.
+signoff-b0: slice-b0 top-b0 b0-views
 	@status=0; \
+	$(MAKE) --no-print-directory b0-counts || status=1; \
 	signoff run signoff/qer_slice_b0.toml --out $(BUILD)/signoff/qer_slice_b0 || status=1; \
 	signoff run signoff/qer_top_b0.toml --out $(BUILD)/signoff/qer_top_b0 || status=1; \
 	$(MAKE) --no-print-directory signoff-scripts-b0 || status=1; \

@@ -88,12 +88,12 @@ synth = "build/qer_slice/synth.v"
 def = "$b0/final.def"
 gds = "$b0/final.gds"
 
-# B0 is an ECO on A0's routed slice: memories, clock tree, ports and logic stay as A0 has them
-# Placement is left out because the ECO moves its new and resized cells into free sites and refills
-# the rows. scripts/eco_count.py holds those changes to 3% of the instances.
+# B0 is an ECO on A0's routed slice: memories and every other start cell stay where A0 placed them,
+# and the clock tree, ports and logic stay as A0 has them
+# The base layers are left out because the ECO refills the rows around its new cells.
 [frozen]
 start = "$a0/final.def"
-keep = ["ports", "clock_tree", "logic", "pins", "pin_order", "outline"]
+keep = ["ports", "clock_tree", "logic", "placement", "pins", "pin_order", "outline"]
 reason = "revision B0 is a timing ECO on the routed A0 slice"
 
 # Slice ports driven directly, so every row, flag and report group is reached

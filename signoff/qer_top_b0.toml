@@ -978,8 +978,9 @@ def = "$b0/final.def"
 gds = "$b0/final.gds"
 
 # B0 is an ECO on A0's routed top: slices, clock tree, ports and logic stay as A0 has them
-# Placement is left out because the ECO moves its new and resized cells into free sites and refills
-# the rows. scripts/eco_count.py holds those changes to 3% of the instances.
+# Placement is left out because a cell that the ECO resizes may have to shift to fit: 4 of the 38
+# resized on the R32 top did, which the check counts as moved. scripts/eco_count.py holds every
+# change to 3% of the instances.
 [frozen]
 start = "$a0/final.def"
 keep = ["ports", "clock_tree", "logic", "pins", "pin_order", "outline"]
