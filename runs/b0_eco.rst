@@ -75,11 +75,14 @@ After is the sign-off command on the B1 slice (``--only slack,electrical,frozen`
      - 32, 1, 0, 0 (0.12% of 27,320)
 
 The one hold miss was ``scan_in[1]`` to ``u_idle.idle[107][0]$_SDFF_PP0_/SI``
-(-0.34 ps), which the repair mended by resizing the port buffer ``input4043``.
+(-0.34 ps), which the repair mended by resizing the port buffer ``input4043``
+in place.
 The ECO then brought the 28 ends under its 6 ps hold margin to it with one
 buffer each, and the second pass added one more. No end under the margin had a
 setup slack under 20 ps, so no hold fix met a setup-critical end. The count
 script and the sign-off command's frozen figures agree (32 added, 1 resized).
+With placement added to the slice's frozen table, the frozen check passed
+again, 7 of 7 items: no start cell of the slice moved.
 
 The electrical check fails on the outputs of the eight memory clock buffers,
 113.1 to 115.6 ps at SS (77 ps at TT). These are clock nets, which B0 keeps as
