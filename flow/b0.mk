@@ -42,7 +42,7 @@ b0-views: $(SLICE_B0_VIEWS)
 # routes moved.
 SLICE_B0_ENV = TOP=qer_slice SDC=$(SLICE_B0_SDC) OUT=$(SLICE_B0)
 
-$(SLICE_B0)/start_spef.digest: FORCE
+$(SLICE_B0)/start_spef.digest: FORCE $(SLICE_B0_SPEF_SLOW) $(SLICE_B0_SPEF_FAST)
 	$(call spef_digest,$(SLICE_B0_SPEF_SLOW) $(SLICE_B0_SPEF_FAST))
 
 $(SLICE_B0)/eco_b0.inputs: FORCE $(SLICE_B0_START) $(SLICE_B0)/start_spef.digest
@@ -93,7 +93,7 @@ TOP_B0_ENV = TOP=qer_top SDC=$(TOP_B0_SDC) OUT=$(TOP_B0) LIBS="$(LIBS_SS)" LIBS_
   BLOCK_LEFS=$(SLICE_B0)/qer_slice.lef BLOCK_LIBS=$(SLICE_B0)/qer_slice_slow.lib \
   BLOCK_LIBS_FAST=$(SLICE_B0)/qer_slice_fast.lib
 
-$(TOP_B0)/start_spef.digest: FORCE
+$(TOP_B0)/start_spef.digest: FORCE $(TOP_B0_SPEF_SLOW) $(TOP_B0_SPEF_FAST)
 	$(call spef_digest,$(TOP_B0_SPEF_SLOW) $(TOP_B0_SPEF_FAST))
 
 $(TOP_B0)/eco_b0.inputs: FORCE $(TOP_B0_START) $(TOP_B0)/start_spef.digest $(SLICE_B0_VIEWS)
