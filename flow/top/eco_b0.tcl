@@ -61,8 +61,8 @@ eco_figures ${pass}_transitions fast slow
 # Repair the hold misses where setup has room
 # A hold margin just under zero keeps the repair from padding ends that meet hold: with a margin of
 # 2 ps it put 698 buffers into an A0 slice that missed hold at one end, and at zero 982 into an A0
-# top that missed at none. Ends whose setup slack would fall under the setup-critical margin are
-# left for the next step.
+# top that missed at none. The repair is given the setup-critical
+# margin as its setup margin, and the ends it leaves go to the next step.
 set hold_ends [eco_hold_ends fast slow $eco_hold_margin]
 puts "eco: [llength $hold_ends] endpoints under $eco_hold_margin ps of hold slack at the fast corner"
 repair_timing -hold -hold_margin -0.1 -setup_margin $eco_tight_setup
