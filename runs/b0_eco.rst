@@ -2,7 +2,7 @@ Revision B0 ECO on the S4 slice and the R32 top
 ===============================================
 
 This is a draft record. The B0 ECO stages (``flow/slice/eco_b0.tcl``,
-``flow/top/eco_b0.tcl``, commit 4edce68) ran on copies of A0's routed
+``flow/top/eco_b0.tcl``, commit bf95249) ran on copies of A0's routed
 databases, not on a new flow run:
 
 - run B1, the slice: the layout that sign-off run S4 passed (the R20 layout,
@@ -12,7 +12,8 @@ databases, not on a new flow run:
   21 December 00:46), with the sign-off extraction of run T2, and the slice's
   B0 views from B1.
 
-Newer A0 databases will replace both. Each stage takes its start and its
+A second build from the same inputs wrote the same DEFs, byte for byte, on two
+threads. Newer A0 databases will replace both. Each stage takes its start and its
 parasitics from make variables (``SLICE_B0_START``, ``SLICE_B0_SPEF_SLOW`` and
 the like in ``flow/b0.mk``), so B1 and B2 can be rerun on them unchanged.
 
