@@ -1,0 +1,9 @@
+# Session slice B0, scan shift mode
+
+source [file join [file dirname [file dirname [info script]]] qer_slice_shift.sdc]
+
+# Hold uncertainty with the aging guard band
+set_clock_uncertainty -hold 10 [get_clocks clk]
+
+# Transitions at most 110 ps
+set_max_transition 110 [current_design]
