@@ -433,18 +433,19 @@ scan-shift-run:
 # Each check against its bad case in tests/cases
 test-signoff-scripts:
 	$(PYTHON) -m pytest -q tests/test_measure_targets.py tests/test_flat_timing.py tests/test_four_state.py \
-	  tests/test_scan_shift.py
+	  tests/test_scan_shift.py tests/test_eco_count.py
 
 # Sign-off
 # Every level from its RTL to GDS, the sign-off command on the slice and then the top (the top's run reads the slice's
-# verdict), and the project's own checks. Each step runs whatever the one before gave, and the target fails at the
-# end when any step failed.
+# verdict), the project's own checks, and then revision B0 from the A0 databases and their sign-off parasitics.
+# Each step runs whatever the one before gave, and the target fails at the end when any step failed.
 .PHONY: signoff
 signoff: all
 	@status=0; \
 	signoff run signoff/qer_slice.toml --out $(BUILD)/signoff/qer_slice || status=1; \
 	signoff run signoff/qer_top.toml --out $(BUILD)/signoff/qer_top || status=1; \
 	$(MAKE) --no-print-directory signoff-scripts || status=1; \
+	$(MAKE) --no-print-directory signoff-b0 || status=1; \
 	exit $$status
 
 # Revision B0
