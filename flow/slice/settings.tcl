@@ -75,7 +75,9 @@ set clock_max_sink_slew 50
 # this much before the registers' mean arrival, per corner. That covers the memories' 50 ps hold
 # need without buffers on their input pins. The largest offsets bound what their input paths lose.
 set memory_clock_pins {clk rclk wclk}
-set memory_clock_buffer BUFx6f_ASAP7_75t_L
+# At BUFx6f eight memory clock pins switched in 113 to 116 ps at SS, within A0's 150 ps but over
+# B0's 110 ps, which a B0 ECO cannot mend with the clock tree frozen.
+set memory_clock_buffer BUFx12f_ASAP7_75t_L
 set memory_clock_delay_buffer BUFx2_ASAP7_75t_L
 set memory_clock_wire_driver BUFx16f_ASAP7_75t_L
 # The targets apply to the placement estimate, which reads these feeds 0 to 20 ps later than
