@@ -34,16 +34,46 @@ def straps(path, layer):
     return found
 
 
-def feed_points(path):
-    """Points on the M9 straps under each pad; pads sit where an M9 and an M8 strap of the same net cross."""
+def core_corner(path):
+    """Lower-left corner of the rows, in microns."""
+    with open(path) as handle:
+        text = handle.read(4_000_000)
+    units = int(re.search(r"^UNITS DISTANCE MICRONS (\d+)", text, re.M).group(1))
+    origins = [(int(x), int(y)) for x, y in re.findall(r"^ROW \S+ \S+ (-?\d+) (-?\d+)", text, re.M)]
+    if not origins:
+        raise SystemExit(f"power_sources: {path} has no ROW")
+    return min(x for x, y in origins) / units, min(y for x, y in origins) / units
+
+
+def on_bump_grid(positions, first, pitch, what):
+    """The strap positions on the bump grid that starts at first; every grid line up to the last strap needs one."""
+    grid = []
+    value = first
+    while value <= max(positions) + 1e-3:
+        near = [each for each in positions if abs(each - value) < 1e-3]
+        if not near:
+            raise SystemExit(f"power_sources: no {what} strap at {value:.3f} um on the bump grid")
+        grid.append(near[0])
+        value += pitch
+    return grid
+
+
+def feed_points(path, pitch, stagger):
+    """Points on the M9 straps under each pad; pads of each rail stand on a grid of the bump pitch, the
+    power rail's first pad half a stagger inside the core's corner and the ground rail's a stagger beyond,
+    where an M9 and an M8 strap of that net cross."""
     vertical = straps(path, "M9")
     horizontal = straps(path, "M8")
+    corner_x, corner_y = core_corner(path)
     points = {}
-    for net in ("VDD", "VSS"):
+    for rail, net in enumerate(("VDD", "VSS")):
         if not vertical.get(net) or not horizontal.get(net):
             raise SystemExit(f"power_sources: no M8 and M9 straps of {net}")
-        columns = sorted({x1 for x1, y1, x2, y2 in vertical[net] if x1 == x2})
-        rows = sorted({y1 for x1, y1, x2, y2 in horizontal[net] if y1 == y2})
+        first = stagger / 2.0 + rail * stagger
+        columns = on_bump_grid(sorted({x1 for x1, y1, x2, y2 in vertical[net] if x1 == x2}), corner_x + first, pitch,
+                               f"M9 {net}")
+        rows = on_bump_grid(sorted({y1 for x1, y1, x2, y2 in horizontal[net] if y1 == y2}), corner_y + first, pitch,
+                            f"M8 {net}")
         bottom = min(min(y1, y2) for x1, y1, x2, y2 in vertical[net])
         top = max(max(y1, y2) for x1, y1, x2, y2 in vertical[net])
         for x in columns:
@@ -59,9 +89,11 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("def_file", help="the top's placed or routed DEF")
     parser.add_argument("--config", default="signoff/qer_top.toml")
+    parser.add_argument("--pitch", type=float, default=50.0, help="bump pitch of each rail, um")
+    parser.add_argument("--stagger", type=float, default=25.0, help="offset between the two rails' bumps, um")
     args = parser.parse_args()
 
-    points = feed_points(args.def_file)
+    points = feed_points(args.def_file, args.pitch, args.stagger)
     lines = [BEGIN]
     for net, found in points.items():
         print(f"power_sources: {net} {len(found)} feed points", flush=True)

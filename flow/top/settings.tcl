@@ -56,8 +56,14 @@ set m7_spacing 0.192
 set m7_pitch 10.8
 set bump_pitch 50.0
 set bump_stagger 25.0
-set m8_width 1.6
-set m9_width 1.6
+# With each rail's M8 and M9 straps only under its bumps (1.6 um every 50 um), the slices' M7 straps ran 25 um
+# and the M8 straps 25 um to the nearest feed, and the top dropped 4.3% at 3.3 W/mm2. Each rail now has a strap
+# every 10 um on both layers. The pitch is the bump pitch over an odd number, so the rails alternate every 5 um
+# and every bump keeps a strap of its own rail under its centre. At 1.8 um the straps stay under the layers'
+# 2 um maximum width and the 1.805 um width from which the technology asks for two cuts.
+set mesh_pitch 10.0
+set m8_width 1.8
+set m9_width 1.8
 set m6_m7_cut_pitch 0.078
 set m8_m9_cut_pitch 0.114
 # Resistance of the power layers, per um, from the extraction rules
