@@ -32,9 +32,18 @@ add_pdn_connect -grid top_grid -layers {M6 M7} -cut_pitch $m6_m7_cut_pitch
 add_pdn_connect -grid top_grid -layers {M7 M8}
 add_pdn_connect -grid top_grid -layers {M8 M9} -cut_pitch $m8_m9_cut_pitch
 
-# Reach the slices' M6 straps from M7
+# Feed the slices' M6 pins from M7 straps of their own
+# Sign-off draws each slice's current at the middle and the two ends of every M6 pin, so the straps over a
+# slice start flush with its west edge, end flush with its east edge and straddle its centre line.
+set slice_width [expr {[[[ord::get_db] findMaster $slice_master] getWidth] / double([[ord::get_db_block] getDbUnitsPerMicron])}]
+set m7_pair [expr {2 * $m7_width + $m7_spacing}]
+set slice_pairs [expr {round($slice_width / $m7_pitch)}]
+set slice_m7_pitch [expr {($slice_width - $m7_pair) / $slice_pairs}]
 define_pdn_grid -name slice_grid -macro -cells [list $slice_master] -voltage_domains CORE \
     -halo [list $slice_halo $slice_halo $slice_halo $slice_halo]
+add_pdn_stripe -grid slice_grid -layer M7 -width $m7_width -spacing $m7_spacing -pitch $slice_m7_pitch \
+    -offset [expr {$m7_width / 2.0}] -number_of_straps [expr {$slice_pairs + 1}]
 add_pdn_connect -grid slice_grid -layers {M6 M7} -cut_pitch $m6_m7_cut_pitch
+add_pdn_connect -grid slice_grid -layers {M7 M8}
 
 pdngen
