@@ -35,7 +35,8 @@ add_pdn_connect -grid top_grid -layers {M8 M9} -cut_pitch $m8_m9_cut_pitch
 # Feed the slices' M6 pins from M7 straps of their own
 # Sign-off draws each slice's current at the middle and the two ends of every M6 pin, so the straps over a
 # slice start flush with its west edge, end flush with its east edge and straddle its centre line.
-set slice_width [expr {[[[ord::get_db] findMaster $slice_master] getWidth] / double([[ord::get_db_block] getDbUnitsPerMicron])}]
+set slice_master_width [[[ord::get_db] findMaster $slice_master] getWidth]
+set slice_width [expr {$slice_master_width / double([[ord::get_db_block] getDbUnitsPerMicron])}]
 set m7_pair [expr {2 * $m7_width + $m7_spacing}]
 set slice_pairs [expr {round($slice_width / $m7_pitch)}]
 set slice_m7_pitch [expr {($slice_width - $m7_pair) / $slice_pairs}]
