@@ -3,6 +3,7 @@
 
 import argparse
 import csv
+import io
 import re
 import sys
 
@@ -13,6 +14,7 @@ import matplotlib.collections
 import matplotlib.patches
 import matplotlib.pyplot as plt
 import numpy as np
+from PIL import Image, PngImagePlugin
 
 # Size of a map cell in um
 CELL = 1.0
@@ -157,7 +159,14 @@ def main():
     figure.colorbar(lines, ax=axes[2], shrink=0.8, label="current (mA)")
 
     figure.suptitle(args.title, fontsize=10)
-    figure.savefig(args.out, dpi=80, metadata={"Software": "scripts/ir_map.py", "Title": args.title})
+    # Write a palette PNG, which keeps the picture small
+    buffer = io.BytesIO()
+    figure.savefig(buffer, dpi=80, format="png")
+    buffer.seek(0)
+    text = PngImagePlugin.PngInfo()
+    text.add_text("Software", "scripts/ir_map.py")
+    text.add_text("Title", args.title)
+    Image.open(buffer).convert("RGB").quantize(colors=255).save(args.out, pnginfo=text, optimize=True)
     print(f"ir_map: wrote {args.out}", flush=True)
     return 0
 
