@@ -221,18 +221,27 @@ $(TOP)/qer_top_fast.lib: $(TOP)/abstract.inputs
 
 $(TOP)/qer_top.lef: $(TOP)/qer_top_slow.lib ;
 
-# Hand-off views of both levels: GDS, LEF, Liberty at three corners, netlist, SPEF and SDC
+# Hand-off views of both revisions, a folder for each revision and level: GDS, LEF, Liberty at three corners,
+# netlist, SPEF and SDC
+# B0's constraints read A0's from the folder above them, so they go into a b0 folder beside A0's. A view that
+# is missing fails the hand-off once everything else has been gathered.
 HANDOFF = $(BUILD)/handoff
 .PHONY: handoff
-handoff: slice top
-	@for level in qer_slice qer_top; do \
-	  mkdir -p $(HANDOFF)/$$level; \
-	  cp $(BUILD)/$$level/final.gds $(HANDOFF)/$$level/$$level.gds; \
-	  cp $(BUILD)/$$level/final.v $(HANDOFF)/$$level/$$level.v; \
-	  cp $(BUILD)/$$level/final.spef $(HANDOFF)/$$level/$$level.spef; \
-	  cp $(BUILD)/$$level/$$level.lef $(BUILD)/$$level/$${level}_*.lib constraints/$${level}_*.sdc $(HANDOFF)/$$level/; \
-	  echo "handoff: $$level in $(HANDOFF)/$$level"; \
-	done
+handoff: slice top slice-b0 top-b0 b0-views
+	@status=0; rm -rf $(HANDOFF); \
+	for revision in a0 b0; do for level in qer_slice qer_top; do \
+	  built=$(BUILD)/$$level; [ $$revision = b0 ] && built=$(BUILD)/$${level}_b0; \
+	  out=$(HANDOFF)/$$revision/$$level; \
+	  mkdir -p $$out; \
+	  { cp $$built/final.gds $$out/$$level.gds && cp $$built/final.v $$out/$$level.v \
+	    && cp $$built/final.spef $$out/$$level.spef && cp constraints/$${level}_*.sdc $$out/; } || status=1; \
+	  if [ $$revision = b0 ]; then mkdir -p $$out/b0; cp constraints/b0/$${level}_b0_*.sdc $$out/b0/ || status=1; fi; \
+	  for view in $$level.lef $${level}_slow.lib $${level}_typical.lib $${level}_fast.lib; do \
+	    if [ -f $$built/$$view ]; then cp $$built/$$view $$out/ || status=1; \
+	    else echo "handoff: $$revision $$level has no $$view in $$built"; status=1; fi; \
+	  done; \
+	  echo "handoff: $$revision $$level in $$out"; \
+	done; done; exit $$status
 
 # Top GDS, with the slices' own GDS
 $(TOP)/final.gds: $(TOP)/final.def $(SLICE)/final.gds flow/common/gds.py
