@@ -8,6 +8,125 @@ manager on its south side, with its control connections at the east end. The
 interface specification defines its behaviour at the ports and registers.
 These notes cover what you must provide around it.
 
+The block comes in two revisions. A0 is built to the specification's
+targets. B0 adds the aging guard band by a timing ECO on A0's routed
+databases. Its hold uncertainty is 10 ps instead of 5 ps and its maximum data
+transition 110 ps instead of 150 ps, and every other target is unchanged. B0
+keeps A0's memories, clock tree and RTL, and with them the outline, the pins,
+the supply grid and the behaviour at the ports. What follows holds for both
+revisions unless it names one.
+
+
+Outline and pins
+----------------
+
+Place the block with its long side east to west, the packet parser along its
+north edge and the traffic manager along its south edge. The top level
+``qer_top`` holds a south band, a north band and an east end, and the eight
+session slices stand in one row between the bands, slice 0 at the west end.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 28 48
+
+   * - Region
+     - Size (um)
+     - Lower-left corner (um)
+   * - die
+     - 949.97 × 196.56
+     - 0, 0
+   * - core
+     - 949.10 × 195.48
+     - 0.432, 0.54
+   * - south band
+     - 924.91 × 22.68
+     - 0.432, 0.54
+   * - slice row
+     - 924.91 × 158.76
+     - 0.432, 23.22
+   * - north band
+     - 924.91 × 14.04
+     - 0.432, 181.98
+   * - east end
+     - 24.19 × 195.48
+     - 925.344, 0.54
+
+Each group of pins faces its neighbour. Pins are at least two tracks apart,
+and the block's LEF view gives each pin's exact position.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 10 10 50
+
+   * - Edge
+     - Layer
+     - Pins
+     - Ports
+   * - north, the 120 um around the middle (x = 474.98 um)
+     - M5
+     - 67
+     - ``clk`` at the middle, ``desc_valid``, ``desc_ready``, ``desc_data``
+   * - south, the 120 um around the middle
+     - M5
+     - 33
+     - ``vrd_valid``, ``vrd_data``
+   * - east, the whole edge
+     - M4
+     - 197
+     - ``rpt_*``, ``cfg_*``, ``clk_cfg``, ``rst_n``, ``rst_cfg_n``,
+       ``scan_*``
+
+The block routes its signals on M7 and below and uses M8 and M9 for its
+supply mesh only. Its LEF view blocks every layer from M1 to M9 over the
+whole outline, so route no chip signal across the block.
+
+
+Session slices
+--------------
+
+The slice ``qer_slice`` is hardened once and placed eight times as
+``u_slice_0`` to ``u_slice_7``, all at orientation R0, with their lower edges
+on the south band at y = 23.22 um. Channels of 8.208 um separate the slices,
+except the middle channel between slices 3 and 4, which is 11.664 um wide.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 25 25 25
+
+   * - Instance
+     - Lower-left x (um)
+     - Instance
+     - Lower-left x (um)
+   * - ``u_slice_0``
+     - 0.432
+     - ``u_slice_4``
+     - 468.720
+   * - ``u_slice_1``
+     - 116.640
+     - ``u_slice_5``
+     - 584.928
+   * - ``u_slice_2``
+     - 232.848
+     - ``u_slice_6``
+     - 701.136
+   * - ``u_slice_3``
+     - 349.056
+     - ``u_slice_7``
+     - 817.344
+
+A slice is 108.00 × 158.76 um and routes its signals on M6 and below. Its
+pins are on M5. The north edge holds ``clk`` at its middle and, between the
+two key and policy memories, the stage-3 word, the control spine,
+``rst_n``, ``scan_en``, ``scan_in`` and ``clear_done`` (128 pins). The south
+edge holds the verdict and command result over the south-west logic and the
+reports and ``scan_out`` over the south-east logic (139 pins). Each slice
+port leaves 40% of the core period outside the slice, counted from the mean
+clock arrival, for the tap registers in the bands above and below it.
+
+The slices come inside the top's GDS, so you do not place or route them. You
+need the slice's own views only to read the top's netlist with its hierarchy
+or to time the block flat.
+
 
 Clocks and resets
 -----------------
@@ -35,19 +154,87 @@ Clocks and resets
      - east edge
      - register-port reset, active low, likewise with ``clk_cfg`` running
 
+The block is timed with these clocks, setup at SS (0.63 V, 100 C) and hold
+at FF, with 5% on-chip variation. Only the hold uncertainty differs between
+the revisions.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 16 20 16 16 16
+
+   * - Clock
+     - Mode
+     - Period
+     - Setup uncertainty
+     - Hold uncertainty, A0
+     - Hold uncertainty, B0
+   * - ``clk``
+     - functional
+     - 943 ps
+     - 28 ps
+     - 5 ps
+     - 10 ps
+   * - ``clk_cfg``
+     - functional
+     - 5 ns
+     - 28 ps
+     - 5 ps
+     - 10 ps
+   * - both
+     - scan shift
+     - 10 ns
+     - 28 ps
+     - 5 ps
+     - 10 ps
+
 Assert both resets at power-up. Each reset can also be asserted alone, and the
 block keeps every port idle while the logic behind it is in reset. After
 ``rst_n``, the block is ready for descriptors and register requests once its
 table clear has finished, which ``desc_ready`` shows. Register requests wait
 for the clear by themselves, so software needs no delay after a reset.
 
-The block synchronizes both resets itself, and the constraints bound each
-reset pin to one core period up to its synchronizers. ``desc_ready``,
-``vrd_valid`` and ``rpt_valid`` are each gated by a reset synchronizer of
-their own beside the pin, and ``cfg_ack`` by the register port's, so each of
-them falls as soon as its reset is asserted, without a clock edge. Drive the
-reset pins from a register or a reset tree of the chip, not from logic that
-can glitch.
+Each reset enters through two-flop synchronizers, which assert at once and
+release on their own clock, and the logic behind them is reset
+synchronously. Because the synchronizers retime the release, a reset pin has
+no removal check against its clock. The constraints bound each reset pin to
+one core period (943 ps) up to its synchronizers and the outputs that they
+gate.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 12 66
+
+   * - Synchronizer
+     - Reset
+     - What it resets
+   * - ``u_desc_reset``
+     - ``rst_n``
+     - north band and, through the tap registers, the slices
+   * - ``u_vrd_reset``
+     - ``rst_n``
+     - south band
+   * - ``u_east_reset``
+     - ``rst_n``
+     - command engine, control spine and report merge
+   * - ``u_ready_reset``
+     - ``rst_n``
+     - gates ``desc_ready``, beside its pin
+   * - ``u_verdict_reset``
+     - ``rst_n``
+     - gates ``vrd_valid``, beside its pin
+   * - ``u_report_reset``
+     - ``rst_n``
+     - gates ``rpt_valid``, beside its pin
+   * - ``u_cfg_reset``
+     - ``rst_cfg_n``
+     - the register port on ``clk_cfg``, and gates ``cfg_ack``
+
+The three port synchronizers drive nothing else, so ``desc_ready``,
+``vrd_valid`` and ``rpt_valid`` fall as soon as ``rst_n`` is asserted,
+without a clock edge, and ``cfg_ack`` falls with ``rst_cfg_n``. Drive the reset
+pins from a register or a reset tree of the chip, not from logic that can
+glitch. The register port and the core exchange their handshake through
+two-flop synchronizers, so you need no relation between the two clocks.
 
 
 Port timing
@@ -56,9 +243,8 @@ Port timing
 Each budget below is the part of the period used outside the block, counted
 from the mean clock arrival at the block's port registers. Your clock tree
 must therefore balance the block's insertion delay, which its timing views
-give, against the registers of the neighbour on the other side. Every input
-is assumed to be driven by ``BUFx2_ASAP7_75t_L`` and every output to carry
-8 fF.
+give, against the registers of the neighbour on the other side. Every
+functional budget holds in both modes and both revisions.
 
 .. list-table::
    :header-rows: 1
@@ -89,37 +275,205 @@ is assumed to be driven by ``BUFx2_ASAP7_75t_L`` and every output to carry
      - 40% of the period
      - test controller, east
 
+The block was timed with every input driven by ``BUFx2_ASAP7_75t_L`` and every
+output loaded with 8 fF. Drive each input at least as strongly, keep each
+output's load within 8 fF, and keep the transition at each pin within the
+revision's limit, 150 ps in A0 and 110 ps in B0.
+
 The verdict port has no ready. The traffic manager must take a verdict in
 every cycle in which ``vrd_valid`` is high. The report DMA can hold
 ``rpt_ready`` low for as long as it needs, because reports wait inside the
 block and never slow the verdicts.
 
 
-Placement and pins
-------------------
-
-Place the block with its long side east to west, the packet parser along its
-north edge and the traffic manager along its south edge. The descriptor pins
-and ``clk`` sit at the middle of the north edge and the verdict pins at the
-middle of the south edge. The register port, the report port, ``clk_cfg``,
-both resets and the scan pins are on the east edge. The block's LEF view gives
-each pin's exact position and layer.
-
-The block routes signals on M1 to M7 and uses M8 and M9 for its power mesh,
-so route no chip signal across it.
-
-
 Power
 -----
 
-The block's mesh on M8 and M9 connects to the chip's flip-chip bumps, VDD and
-VSS each on a 50 um grid and staggered by 25 um, each bump landing on the M9
-strap under its 16 um pad. Keep this bump pattern over the whole block,
-including the bands and the east end. The block's budget for static IR drop
-is 3% per rail from the bump to the cells, split between its top level and
-its slices, so the drop in the package and the bumps is the chip's own. The
-80 SRAM macros draw 144 mW of the block's power (an estimate from their
-specified power).
+Supply pins and bumps
+~~~~~~~~~~~~~~~~~~~~~
+
+The block has one supply, ``VDD`` and ``VSS``. Its supply pins are the M9
+straps of its mesh. Each rail has a 1.8 um strap on M9, running north to
+south, and one on M8, running east to west, every 10 um, with the two rails
+5 um apart, and vias join the straps of a rail where they cross. The chip's
+flip-chip bumps feed the M9 straps, VDD and VSS each on a 50 um grid, with the
+rails staggered by 25 um and each bump on a 16 um pad. The bump pitch is
+five mesh pitches and the stagger two and a half, so a strap of its own rail
+runs under the centre of every pad.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 58 15 15
+
+   * - Rail
+     - Pad centres (um)
+     - Columns
+     - Rows
+   * - VDD
+     - x = 12.932 + 50i, y = 13.04 + 50j
+     - 19
+     - 4
+   * - VSS
+     - x = 37.932 + 50i, y = 38.04 + 50j
+     - 19
+     - 4
+
+Place the block so that the chip's bump grid falls on these centres, and keep
+the pattern over the whole block, the bands and the east end included. The
+sign-off IR check feeds the mesh at these pads, at five points 4 um apart
+along the strap under each pad: 380 points on VDD and 361 on VSS, because the
+north row of VSS pads reaches past the end of its straps. The points stand
+under ``[power]`` in the top's sign-off configurations, written by
+``scripts/power_sources.py`` from the top's DEF.
+
+Below the mesh, M7 straps run north to south every 10.8 um over the bands,
+the channels and the east end, and M6 and M5 straps beneath them reach the
+M1 and M2 rails of the top's own cells.
+
+Slice supply
+~~~~~~~~~~~~
+
+A slice's supply pins are its M6 straps, a VDD and VSS pair every 4.32 um,
+each running across the slice's whole width. Over each slice the top lays M7 straps of its own,
+eleven pairs 10.672 um apart, the first flush with the slice's west edge, the
+last flush with its east edge and the sixth across its centre line. Vias join
+them to every M6 pin below and to the M8 mesh above. They stand at the pins'
+ends and middle because the sign-off IR check draws each slice's current at
+those three points of every M6 pin.
+
+IR drop
+~~~~~~~
+
+The specification allows a static drop of 3% per rail from the bumps to the
+cells. The drops of the two levels add, so the 3% is shared. The drop in the
+package and the bumps is the chip's own.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 10 36 44
+
+   * - Level
+     - Share
+     - Measured from
+     - Figure on record
+   * - slice
+     - 1%
+     - its M6 pins to its cells and memories
+     - 0.49% in run S3, on the layout that run S4 signed off (record *Slice
+       sign-off runs*)
+   * - top
+     - 2%
+     - the bump pads to its own cells and to the slices' M6 pins, each slice
+       drawing its own run's current
+     - 4.07% on VDD and 4.30% on VSS in run T2 on the R32 layout, whose M8 and
+       M9 straps stood only under the bumps (record *Slice views, repair at
+       global route and the south band*)
+
+The 10 um mesh replaced that grid after T2, and no sign-off run of the top on
+it has a record yet. Its figures, the drop of each rail in percent and in mV,
+will stand in that run's record in ``runs/`` and in the README's table, and
+``signoff/pending`` holds T2's figure until then. B0 leaves the grid as A0
+has it, but its added cells draw current too. The IR check has not run on
+B0, and its figures will come from B0's sign-off runs in the same places.
+
+The 80 memories draw 144 mW at their specified power, 3.0 mW for each
+256x128 macro and 1.5 mW for each 128x64 macro. The block drew 614 mW at TT
+on the testbench's workload in run T2 (``runs/signoff.csv``), an estimate
+because its memories count at that specified power.
+
+
+Hand-off views
+--------------
+
+``make handoff`` builds both revisions of both levels and gathers their views
+in ``build/handoff/a0`` and ``build/handoff/b0``, a folder for each level.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 64
+
+   * - File
+     - Contents
+   * - ``LEVEL.gds``
+     - the layout. The top's holds the slices' layout of the same revision.
+   * - ``LEVEL.lef``
+     - outline, pins and obstructions
+   * - ``LEVEL_slow.lib``, ``LEVEL_typical.lib``, ``LEVEL_fast.lib``
+     - timing views at SS, TT and FF, each written on its own corner
+   * - ``LEVEL.v``
+     - the routed netlist, with scan chains, clock tree and repair buffers
+   * - ``LEVEL.spef``
+     - parasitics of the routed layout, one extraction for every corner
+   * - ``LEVEL_func.sdc``, ``LEVEL_shift.sdc``, ``LEVEL_common.sdc``
+     - A0's constraints by mode, which both read the common file
+   * - ``b0/LEVEL_b0_func.sdc``, ``b0/LEVEL_b0_shift.sdc``
+     - in ``build/handoff/b0`` only, B0's constraints, which read A0's from
+       the folder above and add the guard band
+
+The constraints read ``/opt/signoff/sdc.tcl`` for ``at_mean_arrival``, which
+counts each port delay from the mean clock arrival at the block's registers.
+Outside that installation you need a procedure that does the same. Read the
+functional constraints with ``SIGNOFF_MODE`` set in the environment to time
+them as sign-off does, with ``scan_en`` held low. Without it, ``scan_en`` is
+left free for the flow, and the top's constraints give the flow's multicycle
+paths through the scan ports.
+
+The memories have no layout in this kit. Their cells, ``fakeram_256x128`` and
+``fakeregfile_128x64``, stay empty in every GDS file and were judged by their
+LEF views, so your GDS merge must supply them.
+
+A0 and B0
+~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 66
+
+   * - View
+     - B0 against A0
+   * - LEF, outline, pins, supply grid
+     - the same. B0's sign-off holds its ports, pins, pin order, outline,
+       logic and clock tree to A0's layout.
+   * - GDS, netlist, SPEF
+     - the B0 ECO adds hold and transition repair buffers and resizes cells,
+       at most 3% of each level's instances. The slice's other cells keep
+       their places, and at the top a resized cell can shift to fit.
+   * - Liberty
+     - written from the B0 database with the B0 constraints, so its arcs
+       include the repair on port paths
+   * - SDC
+     - A0's, with hold uncertainty 10 ps and maximum transition 110 ps
+
+In the draft runs B1 and B2 on earlier A0 layouts, the ECO changed 0.12% of
+the slice's instances and 0.16% of the top's (record *Revision B0 ECO on the
+S4 slice and the R32 top*).
+
+``flow/b0.mk`` does not yet write a LEF or Liberty view of the B0 top, so
+``make handoff`` names those four files, gathers the rest and fails.
+
+Estimates
+~~~~~~~~~
+
+The memories have a typical timing view only. Every corner uses it, derated
+by 10% where other cells take the 5% on-chip variation, so these figures are
+estimates in both revisions:
+
+* setup slack at SS and hold slack at FF on every path that starts or ends
+  at a memory, and so the slack figures of the slice and of the top
+* the arcs of the slice's timing views from ``in_row0`` and ``in_row1``,
+  which reach the key and policy memories' address pins directly
+* the early memory clock (at least 25 ps early at FF), which covers the
+  memories' hold need, and B0's hold repair beside the memories
+* power and IR drop, which take the memories' specified power
+
+Every port of the top starts or ends at a register in a band or the east end,
+so the arcs of the top's timing views do not pass through a memory.
+
+The timing, transition and IR figures of each revision come from its whole
+sign-off run, on ``signoff/qer_slice.toml`` and ``signoff/qer_top.toml`` for
+A0 and ``signoff/qer_slice_b0.toml`` and ``signoff/qer_top_b0.toml`` for B0.
+A recorded run writes its figures to ``runs/signoff.csv``, the README's table
+gives the latest of each, and ``signoff/pending`` lists what is still open.
 
 
 Control plane
@@ -187,4 +541,4 @@ functional operation. Each ``scan_in`` and ``scan_out`` bit passes an AND gate
 with ``scan_en`` at the east edge, so ``scan_out`` stays low and ``scan_in`` is
 ignored while ``scan_en`` is low, and the functional mode has no timing path
 through a scan port. Synchronizer first stages and reset synchronizers are
-not on any chain.
+not on any chain. B0 leaves the chains as A0 has them.
