@@ -448,9 +448,6 @@ In the draft runs B1 and B2 on earlier A0 layouts, the ECO changed 0.12% of
 the slice's instances and 0.16% of the top's (record *Revision B0 ECO on the
 S4 slice and the R32 top*).
 
-``flow/b0.mk`` does not yet write a LEF or Liberty view of the B0 top, so
-``make handoff`` names those four files, gathers the rest and fails.
-
 Estimates
 ~~~~~~~~~
 

@@ -34,7 +34,7 @@ SLICE_B0_VIEWS = $(SLICE_B0)/qer_slice.lef $(SLICE_B0)/qer_slice_slow.lib $(SLIC
   $(SLICE_B0)/qer_slice_fast.lib
 slice-b0: $(SLICE_B0)/final.gds
 top-b0: $(TOP_B0)/final.gds
-b0-views: $(SLICE_B0_VIEWS)
+b0-views: $(SLICE_B0_VIEWS) $(TOP_B0_VIEWS)
 
 # Slice ECO, at the slow and fast corners together, in two passes
 # The first pass repairs on A0's parasitics and the estimates of the nets that it changes. The second
@@ -118,6 +118,28 @@ $(TOP_B0)/final.gds: $(TOP_B0)/final.def $(SLICE_B0)/final.gds flow/common/gds.p
 	  --lef $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS) $(SLICE_B0)/qer_slice.lef --gds $(CELL_GDS) $(SLICE_B0)/final.gds \
 	  --allow-empty $(EMPTY_CELLS) --out $@ > $(TOP_B0)/gds.log 2>&1 || { tail -20 $(TOP_B0)/gds.log; exit 1; }
 	@tail -3 $(TOP_B0)/gds.log
+
+# Top B0 views, one corner a session, from A0's view script on the B0 database and the slice's B0 views
+TOP_B0_VIEWS = $(TOP_B0)/qer_top.lef $(TOP_B0)/qer_top_slow.lib $(TOP_B0)/qer_top_typical.lib $(TOP_B0)/qer_top_fast.lib
+TOP_B0_VIEW_ENV = TOP=qer_top SDC=$(TOP_B0_SDC) OUT=$(TOP_B0) BLOCK_LEFS=$(SLICE_B0)/qer_slice.lef
+
+$(TOP_B0)/abstract.inputs: FORCE $(TOP_B0)/final.odb $(SLICE_B0_VIEWS)
+	$(call content_stamp,$(TOP_B0)/final.odb $(TOP_B0)/final.spef $(SLICE_B0_VIEWS) $(TOP_SDC_FILES) $(TOP_B0_SDC_FILES) \
+	  $(wildcard flow/top/settings.tcl flow/top/abstract.tcl flow/common/*.tcl),$(LIBS_SS) $(LIBS_TT) $(LIBS_FF))
+
+$(TOP_B0)/qer_top_slow.lib: $(TOP_B0)/abstract.inputs
+	$(TOP_B0_VIEW_ENV) LIBS="$(LIBS_SS)" BLOCK_LIBS=$(SLICE_B0)/qer_slice_slow.lib CORNER=slow \
+	  $(call PNR_RUN,flow/top/abstract.tcl,$(TOP_B0)/abstract_slow)
+
+$(TOP_B0)/qer_top_typical.lib: $(TOP_B0)/abstract.inputs
+	$(TOP_B0_VIEW_ENV) LIBS="$(LIBS_TT)" BLOCK_LIBS=$(SLICE_B0)/qer_slice_typical.lib CORNER=typical \
+	  $(call PNR_RUN,flow/top/abstract.tcl,$(TOP_B0)/abstract_typical)
+
+$(TOP_B0)/qer_top_fast.lib: $(TOP_B0)/abstract.inputs
+	$(TOP_B0_VIEW_ENV) LIBS="$(LIBS_FF)" BLOCK_LIBS=$(SLICE_B0)/qer_slice_fast.lib CORNER=fast \
+	  $(call PNR_RUN,flow/top/abstract.tcl,$(TOP_B0)/abstract_fast)
+
+$(TOP_B0)/qer_top.lef: $(TOP_B0)/qer_top_slow.lib ;
 
 # Changed instances of each level against its A0 layout, at most 3%
 b0-counts: $(SLICE_B0)/final.def $(TOP_B0)/final.def
