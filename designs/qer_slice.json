@@ -19,10 +19,10 @@
     "sync": true
   },
   "bench": {
-    "top": "qer_tb",
+    "top": "qer_slice_tb",
     "files": [
-      "tb/qer_tb_pkg.sv",
-      "tb/qer_tb.sv"
+      "tb/qer_slice_tb_pkg.sv",
+      "tb/qer_slice_tb.sv"
     ],
     "inc": [],
     "data": [],
@@ -30,17 +30,12 @@
     "seconds": 30,
     "plusargs": [
       "+test=workload",
-      "+test=forward",
-      "+test=aggregate",
-      "+test=commands",
-      "+test=reports",
       "+test=idle",
-      "+test=reset_core",
-      "+test=reset_cfg",
-      "+test=meters",
+      "+test=reports",
+      "+test=commands",
+      "+test=reset",
       "+test=random +seed=1"
-    ],
-    "instance": "dut.u_slice_0"
+    ]
   },
   "spec": "doc/interface.rst",
   "model": "model/qer_model.py",

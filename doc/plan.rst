@@ -574,6 +574,48 @@ the model, with the slices where they stand in the top.
      - ``rst_cfg_n`` during a command, a request in the first cycle after
        release, and a repeated move
 
+The slice has a self-checking testbench of its own, which drives one slice's
+ports as the top does (see `Slice ports`_) and checks every verdict, slot
+result and report against a reference of one slice written from this
+specification. It is the bench of the slice's sign-off configuration, so the
+slice's coverage, mutant and gate-level figures come from its runs alone. The
+top-level testbench tests the slices where they stand in the top's sign-off.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Slice run
+     - What it covers
+   * - workload
+     - 32 sessions in both ways and every state macro, with policies that
+       pass, mark, drop and report, and four unknown keys. A descriptor word
+       goes in every cycle for 3,900 cycles, and the last 3,500 give
+       ``FIGURE accepted_per_cycle`` (verdicts per cycle). Commands and a
+       half boundary follow under full traffic, then 6,000 cycles at one
+       word in eight on average, one slice's share of the top's stream,
+       which is the window for power analysis.
+   * - idle
+     - every row of both ways installed, buckets emptied and refilled across
+       both half boundaries, and traffic straight through boundaries
+   * - reports
+     - every session crosses with ``rpt_ready`` low, four reports queued and
+       the rest owed, reason-3 reports, removes and moves of owing sessions,
+       and the owed flags drained in index order
+   * - commands
+     - every row installed and read back, and updates, removes, moves and
+       every status code under traffic
+   * - reset
+     - core reset with owed flags set, the queue full and a slot in flight,
+       a word in the first cycle after the table clear, and a short reset
+   * - random
+     - random traffic on sessions that share rows, with commands and half
+       boundaries between
+
+Every slice run measures the latency from each word to its answer and prints
+``FIGURE latency_cycles`` (nine cycles at the slice's ports). A run fails on
+any latency that differs from the others.
+
 The sign-off command runs the testbench on RTL and netlists with coverage and
 mutants, and checks equivalence, clock-domain crossings, timing in every mode
 at the slow and fast corners, electrical rules, layout, the power grid, IR

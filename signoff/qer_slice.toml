@@ -40,9 +40,9 @@ synth = "build/qer_slice/synth.v"
 def = "build/qer_slice/final.def"
 gds = "build/qer_slice/final.gds"
 
-# Slice ports driven directly, so every row, flag and report group is reached
-[[extra_bench]]
-top = "qer_slice_tb"
-files = ["tb/qer_slice_tb_pkg.sv", "tb/qer_slice_tb.sv"]
-timescale = "1ns/1ps"
-plusargs = ["+test=idle", "+test=reports", "+test=commands", "+test=reset", "+test=random +seed=1"]
+# Power window: the workload run's last phase, in which the slice takes one word in eight cycles on average. The top's
+# stream is shared among eight slices and the top counts this power once for each of them, so the full-rate phase
+# before it gives the throughput figure and not the power.
+[power]
+from_ns = "share_start_ns"
+to_ns = "share_end_ns"

@@ -147,7 +147,13 @@ module qer_slice_tb;
   bit [63:0] expect_mask [RING];
   int        results_seen = 0;
   int        verdicts_seen = 0;
+  int        verdicts_by_code [3] = '{0, 0, 0};
   bit [63:0] last_result;
+
+  // cycles in which words went in, for the measured latency
+  int word_cycles [$];
+  int latency_min = -1;
+  int latency_max = -1;
 
   localparam int NONE = 0;
   localparam int VERDICT = 1;
@@ -164,6 +170,19 @@ module qer_slice_tb;
 
   function automatic void clear_expectations();
     for (int slot = 0; slot < RING; slot++) expect_kind[slot] = NONE;
+    word_cycles.delete();
+  endfunction
+
+  // Measure the latency of the word that an answer belongs to
+  function automatic void measure_latency();
+    int latency;
+    if (word_cycles.size() == 0) begin
+      fail("answer with no word in flight");
+      return;
+    end
+    latency = cycle - word_cycles.pop_front();
+    if (latency_min < 0 || latency < latency_min) latency_min = latency;
+    if (latency > latency_max) latency_max = latency;
   endfunction
 
   // Check what the slice shows in the current cycle
@@ -173,12 +192,14 @@ module qer_slice_tb;
     slot = cycle % RING;
     kind = expect_kind[slot];
     expect_kind[slot] = NONE;
+    if (out_valid === 1'b1 || res_valid === 1'b1) measure_latency();
 
     if (out_valid !== (kind == VERDICT)) fail($sformatf("out_valid %b, expected %0d", out_valid, kind == VERDICT));
     if (kind == VERDICT && out_valid === 1'b1) begin
       verdict_t verdict;
       verdict = expect_verdict[slot];
       verdicts_seen++;
+      if (verdict.code >= PASS && verdict.code <= DROP) verdicts_by_code[verdict.code]++;
       if (int'(out_code) != verdict.code || out_nosess !== verdict.nosession
           || (!verdict.nosession && int'(out_index) != verdict.index)
           || (verdict.code == DROP && int'(out_agg) != AGG_NONE)
@@ -267,6 +288,7 @@ module qer_slice_tb;
     in_row0 = 8'(row0);
     in_row1 = 8'(row1);
     in_len = 16'(length);
+    word_cycles.push_back(cycle);
     slot = (cycle + LATENCY) % RING;
     expect_kind[slot] = VERDICT;
     expect_verdict[slot] = model.descriptor(key, row0, row1, length, now_stamp);
@@ -319,6 +341,7 @@ module qer_slice_tb;
     in_row0 = 8'(row0);
     in_row1 = 8'(row1);
     in_len = '0;
+    word_cycles.push_back(cycle);
     model.slot(command, now_stamp, expected, mask);
     slot = (cycle + LATENCY) % RING;
     expect_kind[slot] = RESULT;
@@ -608,7 +631,11 @@ module qer_slice_tb;
     idle_cycles(LATENCY + 4);
     drain_reports("end of run");
     if (model.errors != 0) fail($sformatf("reference: %s (%0d in all)", model.message, model.errors));
-    note($sformatf("checked %0d verdicts, %0d slot results and %0d reports", verdicts_seen, results_seen, reports_seen));
+    note($sformatf("checked %0d verdicts (%0d pass, %0d mark, %0d drop), %0d slot results and %0d reports", verdicts_seen,
+                   verdicts_by_code[PASS], verdicts_by_code[MARK], verdicts_by_code[DROP], results_seen, reports_seen));
+    if (latency_max < 0) fail("no answer seen");
+    else if (latency_min != latency_max) fail($sformatf("latency varied from %0d to %0d", latency_min, latency_max));
+    else $display("FIGURE latency_cycles %0d", latency_max);
     note($sformatf("run %s ended at cycle %0d with %0d errors", test_name, cycle, errors));
     if (errors == 0) $display("BENCH PASS");
     else $display("BENCH FAIL");
@@ -971,6 +998,7 @@ module qer_slice_tb;
     in_row0 = 8'(row0);
     in_row1 = 8'(row1);
     in_len = '0;
+    word_cycles.push_back(cycle);
     model.slot(command, now_stamp, expected, mask);
     slot = (cycle + LATENCY) % RING;
     expect_kind[slot] = RESULT;
@@ -1034,6 +1062,99 @@ module qer_slice_tb;
     for (int index = 0; index < 16; index++)
       lookup(command_data(random_policy(key_of(index * 31))), result);
     note("second reset done");
+  endtask
+
+  // Sustained workload: a word in every cycle on a mixed set of sessions, as the top sends them when
+  // every packet falls to this slice
+  localparam int WORKLOAD_WARMUP = 400;
+  localparam int WORKLOAD_CYCLES = 3500;
+  localparam int SHARE_CYCLES = 6000;
+
+  task automatic run_workload();
+    int chosen [$];
+    bit taken [SESSIONS];
+    int verdicts_before;
+    int status;
+    real start_ns;
+    real rate;
+    bit [63:0] result;
+
+    // sessions in both ways and every state macro, with policies that pass, mark, drop and report
+    set_time('h200);
+    idle_cycles(1);
+    foreach (taken[index]) taken[index] = 0;
+    while (chosen.size() < 32) begin
+      int index;
+      index = (chosen.size() % 8) * 64 + random_range(0, 63);
+      if (taken[index]) continue;
+      taken[index] = 1;
+      chosen.push_back(index);
+    end
+    foreach (chosen[entry]) begin
+      policy_t policy;
+      bit [31:0] key;
+      key = key_of(chosen[entry]);
+      case (entry % 4)
+        0: policy = report_policy(key);
+        1: policy = idle_policy(key);
+        default: policy = random_policy(key);
+      endcase
+      if (entry % 16 == 7) policy.gate = 0;
+      init_row(chosen[entry] >> 8, chosen[entry] & 255, policy);
+      traffic_keys.push_back(key);
+    end
+    for (int count = 0; count < 4; count++) traffic_keys.push_back(random32());
+    note($sformatf("workload: %0d sessions installed by cycle %0d", chosen.size(), cycle));
+
+    // warm up, then measure with a descriptor word in every cycle and the time base counting
+    traffic_percent = 100;
+    for (int step = 0; step < WORKLOAD_WARMUP + WORKLOAD_CYCLES; step++) begin
+      if (step == WORKLOAD_WARMUP) begin
+        start_ns = $realtime;
+        verdicts_before = verdicts_seen;
+      end
+      if (step % 64 == 63) set_time(now_stamp + 1);
+      apply_time();
+      maybe_traffic();
+      if (in_valid !== 1'b1) fail("workload: a cycle without a descriptor word");
+      tick();
+    end
+    $display("FIGURE workload_start_ns %0d", longint'(start_ns));
+    $display("FIGURE workload_end_ns %0d", longint'($realtime));
+    rate = real'(verdicts_seen - verdicts_before) / real'(WORKLOAD_CYCLES);
+    $display("FIGURE accepted_per_cycle %0.4f", rate);
+    if (verdicts_seen - verdicts_before != WORKLOAD_CYCLES)
+      fail($sformatf("workload: %0d verdicts in %0d cycles", verdicts_seen - verdicts_before, WORKLOAD_CYCLES));
+
+    // commands under full traffic, and a half boundary
+    for (int count = 0; count < 8; count++) begin
+      int index;
+      index = chosen[random_range(0, chosen.size() - 1)];
+      read_word(index, count % 4, result);
+    end
+    install(random_policy(key_of(chosen[1])), status);
+    expect_status("update under traffic", status, ST_OK);
+    set_time(now_stamp + HALF_WRAP);
+    for (int step = 0; step < 600; step++) begin
+      if (step % 64 == 63) set_time(now_stamp + 1);
+      apply_time();
+      maybe_traffic();
+      tick();
+    end
+    note("workload: traffic across a half boundary done");
+
+    // one slice's share of the top's stream, a word in eight cycles on average, which the power window takes
+    traffic_percent = 12;
+    $display("FIGURE share_start_ns %0d", longint'($realtime));
+    for (int step = 0; step < SHARE_CYCLES; step++) begin
+      if (step % 64 == 63) set_time(now_stamp + 1);
+      apply_time();
+      maybe_traffic();
+      tick();
+    end
+    $display("FIGURE share_end_ns %0d", longint'($realtime));
+    traffic_percent = 0;
+    note("workload: a slice's share of the stream done");
   endtask
 
   // Random traffic on sessions that share rows, with commands and boundaries between
@@ -1110,6 +1231,7 @@ module qer_slice_tb;
     note($sformatf("run %s, seed %0d, clock %0.3f ns", test_name, seed, period_ns));
     start_run();
     case (test_name)
+      "workload": run_workload();
       "idle": run_idle();
       "reports": run_reports();
       "commands": run_commands();
