@@ -161,6 +161,7 @@ module qer_slice_tb;
 
   // report handshake history
   bit        report_held = 0;
+  bit        reports_interleaved = 0;
   bit [50:0] held_word;
   int        reports_seen = 0;
 
@@ -230,6 +231,14 @@ module qer_slice_tb;
     seen.index = int'(rpt_index);
     seen.bytes = longint'(rpt_bytes);
     reports_seen++;
+    if (reports_interleaved) begin
+      if (!model.take_interleaved(seen)) begin
+        if (model.next_report(wanted)) fail($sformatf("report %s, expected a crossing in order or %s", report_text(seen),
+                                                      report_text(wanted)));
+        else fail($sformatf("report %s, none expected", report_text(seen)));
+      end
+      return;
+    end
     if (!model.next_report(wanted)) begin
       fail($sformatf("report %s, none expected", report_text(seen)));
       return;
@@ -767,8 +776,11 @@ module qer_slice_tb;
     if (status != wanted) fail($sformatf("%s: status %0d, expected %0d", label, status, wanted));
   endtask
 
+  localparam int LATE_CROSSINGS = 12;
+
   task automatic run_reports();
     int order [SESSIONS];
+    int waited;
     int moved_from;
     int freed;
     int raised;
@@ -807,13 +819,13 @@ module qer_slice_tb;
     merged = order[10];
     removed = order[11];
 
-    // every session crosses with rpt_ready low: four are queued, the rest owe
+    // every session but the last few of the order crosses with rpt_ready low: four are queued, the rest owe
     rpt_ready = 0;
     model.held = 1;
     for (int index = 0; index < SESSIONS; index++) send(key_of(index), 65535);
-    for (int position = 0; position < SESSIONS; position++) send(key_of(order[position]), 1);
+    for (int position = 0; position < SESSIONS - LATE_CROSSINGS; position++) send(key_of(order[position]), 1);
     idle_cycles(LATENCY + 4);
-    note($sformatf("all sessions crossed with the queue held, %0d owe a report", model.owed_count()));
+    note($sformatf("sessions crossed with the queue held, %0d owe a report", model.owed_count()));
     lookup_all_rows("owed flags while the queue is full");
 
     // a raised threshold at or below the count defers a reason-3 report, or merges into an owed one
@@ -844,8 +856,22 @@ module qer_slice_tb;
     end
     note($sformatf("deferred reason 3, removed and moved owing sessions %03x and %03x", removed, freed));
 
-    // release: the four queued reports, then every owed flag from the lowest index
-    drain_reports("queue and owed flags");
+    // release: the four queued reports first
+    waited = 0;
+    rpt_ready = 1;
+    while (model.queued.size() != 0 && waited < DRAIN_LIMIT) begin
+      idle_cycles(1);
+      waited++;
+    end
+
+    // then every owed flag from the lowest index, while the last sessions cross and enter the queue between them
+    reports_interleaved = 1;
+    for (int position = SESSIONS - LATE_CROSSINGS; position < SESSIONS; position++) begin
+      idle_cycles(random_range(20, 120));
+      send(key_of(order[position]), 1);
+    end
+    drain_reports("queue and owed flags, with late crossings");
+    reports_interleaved = 0;
     lookup_all_rows("no flag left after the drain");
 
     // the first four of the order owe in a second pass

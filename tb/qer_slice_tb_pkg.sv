@@ -265,6 +265,24 @@ package qer_slice_tb_pkg;
       else owed[report.index] = 0;
     endfunction
 
+    // While owed flags drain and crossings still enter the queue, the two kinds may interleave:
+    // crossings leave in their own order, and deferred reports from the lowest owed index
+    function bit take_interleaved(report_t report);
+      if (report.reason == DEFERRED) begin
+        foreach (owed[index]) begin
+          if (owed[index]) begin
+            if (index != report.index || report.bytes != 0) return 0;
+            owed[index] = 0;
+            return 1;
+          end
+        end
+        return 0;
+      end
+      if (queued.size() == 0 || queued[0] != report) return 0;
+      void'(queued.pop_front());
+      return 1;
+    endfunction
+
     function verdict_t descriptor(bit [31:0] key, int row0, int row1, int length, int now);
       verdict_t verdict;
       int index;
