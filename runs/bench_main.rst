@@ -104,8 +104,11 @@ reads of a state macro whose data no word uses, a clock gate's test pin, and
 with no margin, as in S4.
 
 Run D2 on commit f5121d3 passed the design check (six runs, no reach into
-the design, no file writes). A gate-level run, G2, was started on the same
-commit after M2.
+the design, no file writes). Run G2 on the same commit passed gate-level
+simulation, on the synthesized netlist of the routed slice's build and on its
+final netlist, every run from three random starts and from all ones::
+
+    PASS  gatesim      12 of 12 items passed
 
 Not run or not rerun
 --------------------
