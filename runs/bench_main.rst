@@ -103,8 +103,8 @@ reads of a state macro whose data no word uses, a clock gate's test pin, and
 ``res_data`` bits of words whose result has no meaning. Both bars are met
 with no margin, as in S4.
 
-Run D2 on commit f5121d3 passed the design check (six runs, no reach into
-the design, no file writes). Run G2 on the same commit passed gate-level
+Run M4 on commit f5121d3 passed the design check (six runs, no reach into
+the design, no file writes). Run M3 on the same commit passed gate-level
 simulation, on the synthesized netlist of the routed slice's build and on its
 final netlist, every run from three random starts and from all ones::
 
@@ -117,7 +117,7 @@ Not run or not rerun
   and the workload run was added, so M0's figures are those of the five
   older runs.
 - The continuous-integration lane of the slice's source checks runs lock,
-  design, bench and mutants. D2 and M2 ran the same checks but lock, with
+  design, bench and mutants. M4 and M2 ran the same checks but lock, with
   the lane's command and other output folders, and not through ``make``.
 - The lock check was not run, because the worktree has no copy of the locked
   limits beside it. Both limits files are byte for byte the locked ones.
