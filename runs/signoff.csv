@@ -1,20 +1,22 @@
 name,figure,value
 qer_slice,bench_accepted_per_cycle,1
-qer_slice,bench_latency_cycles,17
-qer_slice,bench_workload_end_ns,14005
-qer_slice,bench_workload_start_ns,10701
-qer_slice,cell_area_um2,3942.74
+qer_slice,bench_latency_cycles,9
+qer_slice,bench_share_end_ns,10729
+qer_slice,bench_share_start_ns,5065
+qer_slice,bench_workload_end_ns,4366
+qer_slice,bench_workload_start_ns,1062
+qer_slice,cell_area_um2,3948.09
 qer_slice,core_area_um2,16893.2
 qer_slice,die_area_um2,17146.1
 qer_slice,excepted_endpoints,0
 qer_slice,exceptions,2
-qer_slice,hold_slack_ns,0.004643
+qer_slice,hold_slack_ns,0.005038
 qer_slice,period_ns,0.943
-qer_slice,power_mw,75.8652
-qer_slice,setup_slack_ns,0.035869
+qer_slice,power_mw,76.6965
+qer_slice,setup_slack_ns,0.033896
 qer_slice,synth_cells,22117
 qer_slice,timed_endpoints,22066
-qer_slice,wire_length_um,202943
+qer_slice,wire_length_um,203307
 qer_top,bench_accepted_per_cycle,1
 qer_top,bench_latency_cycles,17
 qer_top,bench_workload_end_ns,14005
