@@ -118,6 +118,41 @@ command's +15.4 ps. The flow's own extraction and timing of the top stay 14 to
 18 ps pessimistic on setup and 4 to 6 ps optimistic on hold at FF in these
 runs; the cause was not found.
 
+Runs R39 to R41 rebuilt the top with the slice of S5 and the supply mesh of
+record *Top static IR drop and its power grid*. R39 is the flow at the
+committed settings (eight threads): global overflow 3 tracks, routing and the
+ECO with no violation, ECO 1.49%, flow setup -1.1 ps and hold +5.9 ps. It is
+the layout of sign-off run T3. R40 and R41 tried the ECO with slew margins of
+30% and 20% (105 and 120 ps), so that revision B0's 110 ps limit would leave
+its ECO less to do. Both lost setup on the band's long hops (flow -17.1 ps,
+the result chain and the south taps, behind chains of small buffers), and
+R40's sign-off timing missed by 2.6 ps with one pin at 151.4 ps, so the
+margin stays at 5%.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - ECO slew margin
+     - ECO changes
+     - Flow setup / hold (ps)
+     - Sign-off (``--only slack,electrical``)
+   * - R39
+     - 5%
+     - 1.49%
+     - −1.1 / +5.9
+     - whole run T3
+   * - R40
+     - 30%
+     - 2.96%
+     - −17.1 / +6.0
+     - setup −2.6 ps, one pin at 151.4 ps
+   * - R41 (three threads)
+     - 20%
+     - 1.85%
+     - −17.1 / +6.6
+     - not run
+
 Not checked in these runs: the sign-off command's other groups, flat timing,
 and the clock skew and layout targets. The counters' spread up the middle
 channel is left as it is; it costs the scan hops their hold margin and the
