@@ -376,6 +376,204 @@ it in this folder.
      - -
      - 6,670
      - Slice views, repair at global route and the south band
+   * - R33a
+     - top
+     - 935fd39 + trial
+     - global routing, detailed routing stopped
+     - +27.4
+     - 0
+     - +12.0
+     - 940
+     - -
+     - 6,815
+     - Aggregate meter fences
+   * - R33b
+     - top
+     - 935fd39 + trial
+     - global routing
+     - +3.6
+     - 0
+     - +11.8
+     - 5,042
+     - -
+     - -
+     - Aggregate meter fences
+   * - R33b'
+     - top
+     - 935fd39 + trial
+     - global routing
+     - +12.7
+     - 0
+     - +12.0
+     - 11,870
+     - -
+     - -
+     - Aggregate meter fences
+   * - R33c
+     - top
+     - 935fd39 + trial
+     - global routing
+     - +1.6
+     - 0
+     - +12.0
+     - 1
+     - -
+     - -
+     - Aggregate meter fences
+   * - R33d
+     - top
+     - d0a9f75
+     - final
+     - +4.8
+     - 0
+     - +2.3
+     - 1
+     - 0
+     - 6,900
+     - Aggregate meter fences
+   * - R34
+     - top
+     - d0a9f75 + ECO trial
+     - final
+     - +7.8
+     - 0
+     - +3.9
+     - 1
+     - 0
+     - -
+     - Aggregate meter fences
+   * - R35
+     - top
+     - d0a9f75 + ECO trial
+     - final
+     - +9.0
+     - 0
+     - +5.5
+     - 1
+     - 0
+     - -
+     - Aggregate meter fences
+   * - R36
+     - top
+     - 1fa8ae0
+     - final
+     - -1.4
+     - -0.002
+     - +6.0
+     - 1
+     - 0
+     - -
+     - Aggregate meter fences
+   * - C1
+     - slice
+     - f2198b8
+     - final
+     - +39.6
+     - 0
+     - +7.4
+     - -
+     - 0
+     - 3,935
+     - Clock trees of the slice and the top
+   * - C2 to C8
+     - top
+     - f2198b8 + trunk trials
+     - final
+     - -59.4 to -31.1
+     - -
+     - +0.8 to +6.1
+     - -
+     - 0
+     - -
+     - Clock trees of the slice and the top
+   * - I1, I2
+     - top
+     - d80c09f, 27faa81
+     - sign-off IR check only
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - Top static IR drop and its power grid
+   * - M0, M2
+     - slice
+     - 5b928bf, f5121d3
+     - sign-off bench and mutants
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - The slice's own testbench as its main bench
+   * - R37
+     - top
+     - f659fbd + trial
+     - global routing
+     - -
+     - -
+     - -
+     - 5,029
+     - -
+     - -
+     - Clock trees of the slice and the top
+   * - R38
+     - top
+     - f659fbd + 2811a76
+     - final
+     - -39.9
+     - -0.393
+     - +2.2
+     - -
+     - 0
+     - -
+     - Clock trees of the slice and the top
+   * - S5
+     - slice
+     - 2e6e9db
+     - sign-off, SIGNOFF PASS
+     - +33.9
+     - 0
+     - +5.0
+     - -
+     - 0
+     - 3,948
+     - -
+   * - R39
+     - top
+     - a0f74b5
+     - final
+     - -1.1
+     - -0.003
+     - +5.9
+     - 3
+     - 0
+     - 7,053
+     - Aggregate meter fences
+   * - R40
+     - top
+     - a0f74b5 + ECO trial
+     - final
+     - -17.1
+     - -0.085
+     - +6.0
+     - 3
+     - 0
+     - -
+     - Aggregate meter fences
+   * - R41
+     - top
+     - a0f74b5 + ECO trial
+     - final
+     - -17.1
+     - -0.027
+     - +6.6
+     - 3
+     - 0
+     - -
+     - Aggregate meter fences
 
 In R5 to R14 the worst setup figure includes the scan output ports and
 scan_en, which the functional constraints timed as ordinary ports until commits
@@ -393,3 +591,11 @@ final ones. S4 is the second of two whole sign-off runs of the slice at
 commit 168a7c4 (the first wrote ``runs/signoff.csv`` with ``--record``).
 ``runs/signoff.csv`` is written by the sign-off command's ``--record`` option
 and committed as it comes.
+
+R33a to R38 were judged at global routing or by the sign-off command's
+timing and electrical groups alone; their records give those figures. R36,
+R39 and later fence each aggregate meter's token loop, and R39 on carries the
+supply mesh of the IR record and the slice of S5. R38 and R41 ran on three
+threads, so their layouts differ from an eight-thread build of the same
+scripts. The run names C1 to C8, I1 and I2, and M0 to M4 are those of their
+records.
