@@ -390,9 +390,15 @@ The chip's flip-chip bumps feed the top's mesh, VDD and VSS each on a 50 um
 grid and staggered by 25 um, each bump through the M9 strap under its 16 um
 pad. The strip's 183,000 um² therefore has 76 bumps of each net, in 19 columns
 and four rows, and at least six of each over every slice. M8 runs horizontally
-and M9 vertically. M7 straps reach the slices' M6 straps, which are the
-slices' supply pins. Inside the slice, M6 and M5 straps feed the M1 and M2
-rails.
+and M9 vertically, each with a 1.8 um strap of each net every 10 um, so every
+bump has a strap of its own net under its centre on both layers. M7 straps
+reach the slices' M6 straps, which are the slices' supply pins. Over each
+slice they stand in eleven pairs, the first flush with the slice's west edge,
+the last with its east edge and one across its centre line, because the drop
+analysis draws a slice's current at the middle and both ends of each M6 pin.
+Inside the slice, M6 and M5 straps feed the M1 and M2 rails. With straps only
+under the bumps, every 50 um, the top dropped 4.3%, mostly along M8 and M7
+between bumps (record *Top static IR drop and its power grid*).
 
 The static drop of 3% per rail is split into 2% for the top's mesh and 1%
 inside a slice, because the two drops add. Each 256x128 macro draws 3.0 mW
