@@ -80,6 +80,69 @@ for {set call 1} {$call <= 3} {incr call} {
     }
 }
 
+# Upsize the drivers of nets that the new routes left slow
+# Two-drive repair buffers placed before routing can drive nets that the router then makes long:
+# on R39 five such nets read 153 to 170 ps at SS once extracted, and sign-off failed one pin at
+# 150.2 ps. Each driver of a net over the touch-up limit takes the next buffer size up, in place,
+# and only its nets are routed again.
+set touchup_slew 140
+set touchup_sizes {BUFx2_ASAP7_75t BUFx4_ASAP7_75t BUFx3_ASAP7_75t BUFx4_ASAP7_75t BUFx4_ASAP7_75t BUFx6f_ASAP7_75t
+    BUFx5_ASAP7_75t BUFx6f_ASAP7_75t INVx1_ASAP7_75t INVx2_ASAP7_75t INVx2_ASAP7_75t INVx3_ASAP7_75t}
+extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules -allow_connection_faults
+write_spef $::env(OUT)/eco_routed.spef
+read_sdc $::env(SDC)
+eco_read_spef $::env(OUT)/eco_routed.spef
+set upsized {}
+foreach net [get_nets *] {
+    set pins [get_pins -quiet -of_objects $net]
+    if {[llength $pins] == 0 || 1 in [lmap pin $pins {sta::is_clock $pin}]} {
+        continue
+    }
+    set worst [tcl::mathfunc::max 0.0 {*}[lmap pin $pins {get_property $pin slew_max}]]
+    if {$worst <= $touchup_slew} {
+        continue
+    }
+    foreach pin $pins {
+        if {[get_property $pin direction] ne "output"} {
+            continue
+        }
+        set inst [[ord::get_db_block] findInst [get_property [get_cells -of_objects $pin] full_name]]
+        set master [[$inst getMaster] getName]
+        regexp {^(.*)_([A-Z]+)$} $master -> family flavour
+        if {[dict exists $touchup_sizes $family]} {
+            $inst swapMaster [[ord::get_db] findMaster "[dict get $touchup_sizes $family]_$flavour"]
+            lappend upsized $inst
+            puts "eco: [$inst getName] $master to [[$inst getMaster] getName], [get_full_name $net] at [format %.1f $worst] ps"
+        }
+    }
+}
+if {[llength $upsized] > 0} {
+    set before [eco_net_signatures]
+    set masters_touchup [eco_masters]
+    global_route -start_incremental
+    eco_lock_unchanged $masters_touchup
+    foreach inst $upsized {
+        $inst setPlacementStatus PLACED
+    }
+    detailed_placement
+    eco_unlock
+    check_placement
+    foreach inst $upsized {
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && [$net getSigType] eq "SIGNAL" && [$net getWire] ne "NULL"} {
+                odb::dbWire_destroy [$net getWire]
+            }
+        }
+    }
+    eco_destroy_changed_wires $before
+    global_route -end_incremental
+    global_connect
+    detailed_route -output_drc $::env(OUT)/eco.drc.rpt -bottom_routing_layer $min_routing_layer \
+        -top_routing_layer $max_routing_layer -droute_time_limit $route_time_limit -verbose 1
+    puts "eco: [llength $upsized] drivers upsized, route left [eco_count_violations $::env(OUT)/eco.drc.rpt] violations"
+}
+
 eco_report_changes $masters_before
 
 write_db $::env(OUT)/eco.odb
