@@ -88,12 +88,13 @@ synth = "build/qer_slice/synth.v"
 def = "$b0/final.def"
 gds = "$b0/final.gds"
 
-# B0 is an ECO on A0's routed slice: memories and every other start cell stay where A0 placed them,
-# and the clock tree, ports and logic stay as A0 has them
-# The base layers are left out because the ECO refills the rows around its new cells.
+# B0 is an ECO on A0's routed slice: the clock tree, ports and logic stay as A0 has them
+# The base layers are left out because the ECO refills the rows around its new cells. Placement is
+# left out because a resized cell may shift to fit, as hold6403 did by 0.108 um on the S5 slice;
+# scripts/eco_count.py holds every change, moves included, to 3% of the instances.
 [frozen]
 start = "$a0/final.def"
-keep = ["ports", "clock_tree", "logic", "placement", "pins", "pin_order", "outline"]
+keep = ["ports", "clock_tree", "logic", "pins", "pin_order", "outline"]
 reason = "revision B0 is a timing ECO on the routed A0 slice"
 
 # Slice ports driven directly, so every row, flag and report group is reached

@@ -32,15 +32,16 @@ eco_freeze_clocks_and_memories
 remove_fillers
 
 # Margins: slew and load in percent of each limit, setup and hold in ps
-# The first pass times the nets that it changes on estimates until they are routed again, and in
-# the top's crowded bands those routes came out longer, so it keeps a wide slew margin. The second
-# pass repairs on routed wires alone.
+# Both passes keep 5% on slew. The first times the nets that it changes on estimates until they are
+# routed again, and the second repairs what the new routes left. Margins of 15% and 10% on the fenced
+# top, with a 7 ps hold margin, changed 3.1% of its instances, over B0's 3%. Sign-off read up to
+# 6 ps less hold at FF than the flow on that top, so the hold margin is 5 ps.
 # Setup-critical ends are those under 20 ps of setup slack.
-set eco_slew_margin [expr {$pass eq "eco_b0_1" ? 15 : 0}]
+set eco_slew_margin 5
 set eco_cap_margin 10
 set eco_setup_margin 0
 set eco_tight_setup 20
-set eco_hold_margin 2
+set eco_hold_margin 5
 set eco_hold_buffer BUFx2_ASAP7_75t_R
 set eco_segment_room [expr {$eco_tight_setup + 30}]
 
@@ -101,6 +102,31 @@ for {set call 1} {$call <= 3} {incr call} {
     puts "eco: detailed route call $call left $violations violations"
     if {$violations == 0} {
         break
+    }
+}
+
+# Route every signal net again where the changed nets alone do not close
+# Around the fenced meters, the changed nets at the top of the south band left up to 1,800
+# violations after three calls, with every wire around them held. The clock nets keep their wires.
+if {$violations > 0} {
+    set rerouted 0
+    foreach net [[ord::get_db_block] getNets] {
+        set wire [$net getWire]
+        if {[$net getSigType] eq "SIGNAL" && $wire ne "NULL" && $wire ne ""} {
+            odb::dbWire_destroy $wire
+            incr rerouted
+        }
+    }
+    puts "eco: wires removed from all $rerouted signal nets"
+    global_route -allow_congestion
+    for {set call 1} {$call <= 2} {incr call} {
+        detailed_route -output_drc $::env(OUT)/$pass.drc.rpt -bottom_routing_layer $min_routing_layer \
+            -top_routing_layer $max_routing_layer -droute_time_limit $route_time_limit -verbose 1
+        set violations [eco_count_violations $::env(OUT)/$pass.drc.rpt]
+        puts "eco: detailed route of every signal net, call $call, left $violations violations"
+        if {$violations == 0} {
+            break
+        }
     }
 }
 eco_report_changes $masters_before [eco_counted_masters]
