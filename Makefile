@@ -361,7 +361,7 @@ measure-targets:
 	    MEASURE_SPEF='$$(SLICE_SPEF_'$$corner')' || status=1; \
 	  $(MAKE) --no-print-directory measure-run MEASURE_LEVEL=top MEASURE_ODB=$(TOP)/final.odb MEASURE_CORNER=$$corner \
 	    MEASURE_PARTS="$$parts" MEASURE_SPEF='$$(TOP_SPEF_'$$corner')' MEASURE_BLOCK_LIBS='$$(BLOCK_LIB_'$$corner')' \
-	    MEASURE_REPAIR_LOGS="$(TOP)/cts.log $(TOP)/grt.log" || status=1; \
+	    MEASURE_REPAIR_LOGS="$(TOP)/cts.log $(TOP)/grt.log $(TOP)/eco.log" || status=1; \
 	done; exit $$status
 
 measure-run:
