@@ -129,6 +129,68 @@ if {$violations > 0} {
         }
     }
 }
+# Upsize, in the second pass, the drivers of nets that its routes left near the limit
+# On R42 the second pass left four pins at 112 to 125 ps at SS in sign-off (run B4), behind drivers
+# that the repair had sized for the estimated wires. Each driver of a net over the touch-up limit
+# takes the next size up, in place, and only its nets are routed again.
+if {$pass eq "eco_b0_2"} {
+    set touchup_slew 100
+    set touchup_sizes {BUFx2_ASAP7_75t BUFx4_ASAP7_75t BUFx3_ASAP7_75t BUFx4_ASAP7_75t BUFx4_ASAP7_75t BUFx6f_ASAP7_75t
+        BUFx5_ASAP7_75t BUFx6f_ASAP7_75t BUFx6f_ASAP7_75t BUFx8_ASAP7_75t BUFx8_ASAP7_75t BUFx10_ASAP7_75t
+        INVx1_ASAP7_75t INVx2_ASAP7_75t INVx2_ASAP7_75t INVx3_ASAP7_75t INVx3_ASAP7_75t INVx4_ASAP7_75t}
+    extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules -allow_connection_faults
+    write_spef $::env(OUT)/${pass}_routed.spef
+    read_sdc $::env(SDC)
+    eco_read_spef $::env(OUT)/${pass}_routed.spef
+    set upsized {}
+    foreach net [get_nets *] {
+        set pins [get_pins -quiet -of_objects $net]
+        if {[llength $pins] == 0 || 1 in [lmap pin $pins {sta::is_clock $pin}]} {
+            continue
+        }
+        set worst [tcl::mathfunc::max 0.0 {*}[lmap pin $pins {get_property $pin slew_max}]]
+        if {$worst <= $touchup_slew} {
+            continue
+        }
+        foreach pin $pins {
+            if {[get_property $pin direction] ne "output"} {
+                continue
+            }
+            set inst [[ord::get_db_block] findInst [get_property [get_cells -of_objects $pin] full_name]]
+            set master [[$inst getMaster] getName]
+            regexp {^(.*)_([A-Z]+)$} $master -> family flavour
+            if {[dict exists $touchup_sizes $family] && ![sta::is_clock $pin]} {
+                $inst swapMaster [[ord::get_db] findMaster "[dict get $touchup_sizes $family]_$flavour"]
+                lappend upsized $inst
+                puts "eco: [$inst getName] $master to [[$inst getMaster] getName], [get_full_name $net] at [format %.1f $worst] ps"
+            }
+        }
+    }
+    if {[llength $upsized] > 0} {
+        set touchup_masters [eco_masters]
+        global_route -start_incremental
+        eco_lock_unchanged $touchup_masters
+        foreach inst $upsized {
+            $inst setPlacementStatus PLACED
+        }
+        detailed_placement
+        eco_unlock
+        check_placement
+        foreach inst $upsized {
+            foreach iterm [$inst getITerms] {
+                set net [$iterm getNet]
+                if {$net ne "NULL" && [$net getSigType] eq "SIGNAL" && [$net getWire] ne "NULL"} {
+                    odb::dbWire_destroy [$net getWire]
+                }
+            }
+        }
+        global_route -end_incremental
+        global_connect
+        detailed_route -output_drc $::env(OUT)/$pass.drc.rpt -bottom_routing_layer $min_routing_layer \
+            -top_routing_layer $max_routing_layer -droute_time_limit $route_time_limit -verbose 1
+        puts "eco: [llength $upsized] drivers upsized, route left [eco_count_violations $::env(OUT)/$pass.drc.rpt] violations"
+    }
+}
 eco_report_changes $masters_before [eco_counted_masters]
 
 # Fill the rows again
