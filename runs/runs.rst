@@ -574,6 +574,50 @@ it in this folder.
      - 0
      - -
      - Aggregate meter fences
+   * - R42
+     - top
+     - d861f4c
+     - final
+     - -2.3
+     - -0.005
+     - +5.3
+     - 3
+     - 0
+     - 7,053
+     - Aggregate meter fences
+   * - T4
+     - top
+     - d861f4c
+     - sign-off, stopped out of memory after 29 checks passed
+     - +0.9
+     - 0
+     - +3.2
+     - -
+     - 0
+     - 7,053
+     - -
+   * - B3
+     - slice B0
+     - 55ea9c4
+     - B0 ECO, sign-off slack, electrical, frozen and sdc
+     - +33.9
+     - 0
+     - +6.5
+     - -
+     - 0
+     - -
+     - Revision B0 ECO
+   * - B4
+     - top B0
+     - 55ea9c4
+     - B0 ECO, sign-off slack, electrical and frozen
+     - +3.6
+     - 0
+     - +1.2
+     - -
+     - 0
+     - -
+     - Revision B0 ECO
 
 In R5 to R14 the worst setup figure includes the scan output ports and
 scan_en, which the functional constraints timed as ordinary ports until commits
@@ -599,3 +643,5 @@ supply mesh of the IR record and the slice of S5. R38 and R41 ran on three
 threads, so their layouts differ from an eight-thread build of the same
 scripts. The run names C1 to C8, I1 and I2, and M0 to M4 are those of their
 records.
+T4's figures are read from its timing reports, since the run stopped before
+its record. B3 and B4 give B0's hold at FF with 10 ps uncertainty.
