@@ -596,6 +596,17 @@ it in this folder.
      - 0
      - 7,053
      - -
+   * - T4R
+     - top
+     - d861f4c
+     - sign-off routing, antenna, levels and goals only: routing and levels pass
+     - -
+     - -
+     - -
+     - -
+     - 0
+     - 7,053
+     - -
    * - B3
      - slice B0
      - 55ea9c4
