@@ -129,66 +129,149 @@ if {$violations > 0} {
         }
     }
 }
-# Upsize, in the second pass, the drivers of nets that its routes left near the limit
+# Touch up, in the second pass, the nets that its routes left near the limit
 # On R42 the second pass left four pins at 112 to 125 ps at SS in sign-off (run B4), behind drivers
-# that the repair had sized for the estimated wires. Each driver of a net over the touch-up limit
-# takes the next size up, in place, and only its nets are routed again.
+# that the repair had sized for the estimated wires. Upsizing each driver one step (B4) left three:
+# the worst were single loads about 60 um from their drivers, routed over M4 to M6 through the
+# south band, where the wire and not the driver sets the transition, and the new routes came out
+# longer. Each round extracts the routed top, and every net with a pin over the touch-up limit gets
+# a repeater halfway between its driver and its farther loads where a load lies over touchup_span um away,
+# and otherwise a larger driver (two steps over touchup_far ps); only the changed nets are routed
+# again. Larger drivers take hold from the paths through them, so each round also mends the ends
+# under the hold margin as the passes do. Rounds go on while nets are over or ends under the margin,
+# five at most; the extraction after the last round only reports.
 if {$pass eq "eco_b0_2"} {
     set touchup_slew 100
+    set touchup_far 115
+    set touchup_span 40
     set touchup_sizes {BUFx2_ASAP7_75t BUFx4_ASAP7_75t BUFx3_ASAP7_75t BUFx4_ASAP7_75t BUFx4_ASAP7_75t BUFx6f_ASAP7_75t
         BUFx5_ASAP7_75t BUFx6f_ASAP7_75t BUFx6f_ASAP7_75t BUFx8_ASAP7_75t BUFx8_ASAP7_75t BUFx10_ASAP7_75t
-        INVx1_ASAP7_75t INVx2_ASAP7_75t INVx2_ASAP7_75t INVx3_ASAP7_75t INVx3_ASAP7_75t INVx4_ASAP7_75t}
-    extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules -allow_connection_faults
-    write_spef $::env(OUT)/${pass}_routed.spef
-    read_sdc $::env(SDC)
-    eco_read_spef $::env(OUT)/${pass}_routed.spef
-    set upsized {}
-    foreach net [get_nets *] {
-        set pins [get_pins -quiet -of_objects $net]
-        if {[llength $pins] == 0 || 1 in [lmap pin $pins {sta::is_clock $pin}]} {
-            continue
+        BUFx10_ASAP7_75t BUFx12f_ASAP7_75t
+        INVx1_ASAP7_75t INVx2_ASAP7_75t INVx2_ASAP7_75t INVx3_ASAP7_75t INVx3_ASAP7_75t INVx4_ASAP7_75t
+        INVx4_ASAP7_75t INVx5_ASAP7_75t INVx5_ASAP7_75t INVx6_ASAP7_75t}
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    proc touchup_pin_xy {pin} {
+        set inst [[ord::get_db_block] findInst [get_property [get_cells -of_objects $pin] full_name]]
+        set iterm [$inst findITerm [get_property $pin lib_pin_name]]
+        if {$iterm ne "NULL" && $iterm ne ""} {
+            lassign [$iterm getAvgXY] found x y
+            if {$found} {
+                return [list $x $y]
+            }
         }
-        set worst [tcl::mathfunc::max 0.0 {*}[lmap pin $pins {get_property $pin slew_max}]]
-        if {$worst <= $touchup_slew} {
-            continue
-        }
-        foreach pin $pins {
-            if {[get_property $pin direction] ne "output"} {
+        return [$inst getLocation]
+    }
+    set touchup_rounds 5
+    for {set round 1} {1} {incr round} {
+        extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules -allow_connection_faults
+        write_spef $::env(OUT)/${pass}_touchup$round.spef
+        read_sdc $::env(SDC)
+        eco_read_spef $::env(OUT)/${pass}_touchup$round.spef
+        set over {}
+        foreach net [get_nets *] {
+            set pins [get_pins -quiet -of_objects $net]
+            if {[llength $pins] == 0 || 1 in [lmap pin $pins {sta::is_clock $pin}]} {
                 continue
             }
-            set inst [[ord::get_db_block] findInst [get_property [get_cells -of_objects $pin] full_name]]
-            set master [[$inst getMaster] getName]
-            regexp {^(.*)_([A-Z]+)$} $master -> family flavour
-            if {[dict exists $touchup_sizes $family] && ![sta::is_clock $pin]} {
-                $inst swapMaster [[ord::get_db] findMaster "[dict get $touchup_sizes $family]_$flavour"]
-                lappend upsized $inst
-                puts "eco: [$inst getName] $master to [[$inst getMaster] getName], [get_full_name $net] at [format %.1f $worst] ps"
+            set worst [tcl::mathfunc::max 0.0 {*}[lmap pin $pins {get_property $pin slew_max}]]
+            if {$worst > $touchup_slew} {
+                lappend over [list $net $worst]
             }
         }
-    }
-    if {[llength $upsized] > 0} {
-        set touchup_masters [eco_masters]
+        set hold_ends [eco_hold_ends fast slow $eco_hold_margin]
+        puts "eco: touch-up round $round, [llength $over] nets with a pin over $touchup_slew ps,\
+            [llength $hold_ends] endpoints under $eco_hold_margin ps of hold slack"
+        if {[llength $over] == 0 && [llength $hold_ends] == 0} {
+            break
+        }
+        if {$round > $touchup_rounds} {
+            puts "eco: touch-up left after $touchup_rounds rounds"
+            break
+        }
+        set touch_signatures [eco_net_signatures]
+        set touch_masters [eco_masters]
+        set moved {}
         global_route -start_incremental
-        eco_lock_unchanged $touchup_masters
-        foreach inst $upsized {
+        foreach item $over {
+            lassign $item net worst
+            set drivers [get_pins -quiet -of_objects $net -filter "direction == output"]
+            set loads [get_pins -quiet -of_objects $net -filter "direction == input"]
+            if {[llength $drivers] != 1 || [llength $loads] == 0} {
+                puts "eco: [get_full_name $net] at [format %.1f $worst] ps has no single driver cell, left"
+                continue
+            }
+            set inst [[ord::get_db_block] findInst [get_property [get_cells -of_objects $drivers] full_name]]
+            set master [[$inst getMaster] getName]
+            if {![regexp {^(.*_ASAP7_75t)_([A-Z]+)$} $master -> family flavour]} {
+                set family $master
+                set flavour R
+            }
+            # Distances from the driver's pin to its loads' pins: a slice's origin lies far from its pins
+            lassign [touchup_pin_xy $drivers] dx dy
+            set span 0.0
+            set placed_loads {}
+            foreach load $loads {
+                lassign [touchup_pin_xy $load] lx ly
+                set distance [expr {(abs($lx - $dx) + abs($ly - $dy)) / double($dbu)}]
+                set span [expr {max($span, $distance)}]
+                lappend placed_loads [list $load $lx $ly $distance]
+            }
+            # Loads spread on both sides of a long net: the repeater takes only the farther half, so
+            # that each round shortens the net instead of moving it
+            set taken {}
+            foreach item $placed_loads {
+                if {$span <= $touchup_span || [lindex $item 3] > $span / 2.0} {
+                    lappend taken $item
+                }
+            }
+            set loads [lmap item $taken {lindex $item 0}]
+            set cx [expr {[tcl::mathop::+ {*}[lmap item $taken {lindex $item 1}]] / double([llength $taken])}]
+            set cy [expr {[tcl::mathop::+ {*}[lmap item $taken {lindex $item 2}]] / double([llength $taken])}]
+            # A long wire takes a repeater halfway, a cell of a family with larger sizes here a larger size,
+            # and any other driver (a slice's pin, a register, a complex gate) a repeater a fifth of the way
+            # to its loads, which then drives them. A load under dont_touch (a clock gate's enable) takes no
+            # buffer ahead of it, and such a net gets a larger driver where there is one.
+            set where [expr {$span > $touchup_span ? 0.5 : ([dict exists $touchup_sizes $family] ? 0.0 : 0.2)}]
+            if {$where > 0.0 && ![catch {insert_buffer -buffer_cell BUFx6f_ASAP7_75t_$flavour \
+                    -load_pins [lmap load $loads {get_full_name $load}] -buffer_name touchup \
+                    -net_name touchup_net} repeater]} {
+                $repeater setLocation [expr {round($dx + $where * ($cx - $dx))}] [expr {round($dy + $where * ($cy - $dy))}]
+                $repeater setPlacementStatus PLACED
+                lappend moved $repeater
+                puts [format "eco: %s, %s at %.1f ps with a load %.1f um away, repeater %s at %.1f of the way" \
+                    [get_full_name $net] $master $worst $span [$repeater getName] $where]
+                continue
+            }
+            if {![dict exists $touchup_sizes $family]} {
+                puts "eco: [get_full_name $net], $master at [format %.1f $worst] ps, takes no repeater or larger size, left"
+                continue
+            }
+            set larger [dict get $touchup_sizes $family]
+            if {$worst > $touchup_far && [dict exists $touchup_sizes $larger]} {
+                set larger [dict get $touchup_sizes $larger]
+            }
+            $inst swapMaster [[ord::get_db] findMaster "${larger}_$flavour"]
+            lappend moved $inst
+            puts [format "eco: %s, %s to %s at %.1f ps" [get_full_name $net] $master [[$inst getMaster] getName] $worst]
+        }
+        # Faster drivers take hold from the paths through them: mend the ends under the hold margin as
+        # the passes do, off the setup-critical segments
+        set actions [eco_mend_tight_hold fast slow $eco_hold_buffer $eco_hold_margin $eco_segment_room $eco_setup_margin]
+        eco_report_tight_ends ${pass}_touchup$round $hold_ends $touch_masters $actions fast slow $eco_tight_setup
+        eco_lock_unchanged $touch_masters
+        foreach inst $moved {
             $inst setPlacementStatus PLACED
         }
         detailed_placement
         eco_unlock
         check_placement
-        foreach inst $upsized {
-            foreach iterm [$inst getITerms] {
-                set net [$iterm getNet]
-                if {$net ne "NULL" && [$net getSigType] eq "SIGNAL" && [$net getWire] ne "NULL"} {
-                    odb::dbWire_destroy [$net getWire]
-                }
-            }
-        }
+        eco_destroy_changed_wires $touch_signatures
         global_route -end_incremental
         global_connect
         detailed_route -output_drc $::env(OUT)/$pass.drc.rpt -bottom_routing_layer $min_routing_layer \
             -top_routing_layer $max_routing_layer -droute_time_limit $route_time_limit -verbose 1
-        puts "eco: [llength $upsized] drivers upsized, route left [eco_count_violations $::env(OUT)/$pass.drc.rpt] violations"
+        puts "eco: touch-up round $round changed [llength $moved] cells, route left\
+            [eco_count_violations $::env(OUT)/$pass.drc.rpt] violations"
     }
 }
 eco_report_changes $masters_before [eco_counted_masters]
