@@ -447,13 +447,24 @@ test-signoff-scripts:
 # Sign-off
 # Every level from its RTL to GDS, the sign-off command on the slice and then the top (the top's run reads the slice's
 # verdict), the project's own checks, and then revision B0 from the A0 databases and their sign-off parasitics.
-# Each step runs whatever the one before gave, and the target fails at the end when any step failed.
+# The slice's sign-off runs beside the top's layout, and A0's own checks beside B0's ECOs; the two sign-off runs of the
+# top run alone, since each needs most of the machine's memory. Each step runs whatever the one before gave, and the
+# target fails at the end when any step failed. SIGNOFF_FLAGS goes to every sign-off run (--record renews
+# runs/signoff.csv from this run's figures).
+SIGNOFF_FLAGS ?=
+SIGNOFF_LOGS = $(BUILD)/signoff/logs
 .PHONY: signoff
-signoff: all
-	@status=0; \
-	signoff run signoff/qer_slice.toml --out $(BUILD)/signoff/qer_slice || status=1; \
-	signoff run signoff/qer_top.toml --out $(BUILD)/signoff/qer_top || status=1; \
-	$(MAKE) --no-print-directory signoff-scripts || status=1; \
+signoff: slice
+	@status=0; mkdir -p $(SIGNOFF_LOGS); \
+	{ signoff run signoff/qer_slice.toml $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/qer_slice \
+	  > $(SIGNOFF_LOGS)/qer_slice.log 2>&1; echo $$? > $(SIGNOFF_LOGS)/qer_slice.rc; } & \
+	$(MAKE) --no-print-directory top || status=1; \
+	wait; cat $(SIGNOFF_LOGS)/qer_slice.log; [ "$$(cat $(SIGNOFF_LOGS)/qer_slice.rc)" = 0 ] || status=1; \
+	signoff run signoff/qer_top.toml $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/qer_top || status=1; \
+	{ $(MAKE) --no-print-directory signoff-scripts > $(SIGNOFF_LOGS)/checks_a0.log 2>&1; \
+	  echo $$? > $(SIGNOFF_LOGS)/checks_a0.rc; } & \
+	$(MAKE) --no-print-directory slice-b0 top-b0 b0-views || status=1; \
+	wait; cat $(SIGNOFF_LOGS)/checks_a0.log; [ "$$(cat $(SIGNOFF_LOGS)/checks_a0.rc)" = 0 ] || status=1; \
 	$(MAKE) --no-print-directory signoff-b0 || status=1; \
 	exit $$status
 

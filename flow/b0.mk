@@ -157,8 +157,8 @@ b0-counts: $(SLICE_B0)/final.def $(TOP_B0)/final.def
 signoff-b0: slice-b0 top-b0 b0-views
 	@status=0; \
 	$(MAKE) --no-print-directory b0-counts || status=1; \
-	signoff run signoff/qer_slice_b0.toml --out $(BUILD)/signoff/qer_slice_b0 || status=1; \
-	signoff run signoff/qer_top_b0.toml --out $(BUILD)/signoff/qer_top_b0 || status=1; \
+	signoff run signoff/qer_slice_b0.toml $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/qer_slice_b0 || status=1; \
+	signoff run signoff/qer_top_b0.toml $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/qer_top_b0 || status=1; \
 	$(MAKE) --no-print-directory signoff-scripts-b0 || status=1; \
 	exit $$status
 
