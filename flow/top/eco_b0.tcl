@@ -150,6 +150,25 @@ if {$pass eq "eco_b0_2"} {
         INVx1_ASAP7_75t INVx2_ASAP7_75t INVx2_ASAP7_75t INVx3_ASAP7_75t INVx3_ASAP7_75t INVx4_ASAP7_75t
         INVx4_ASAP7_75t INVx5_ASAP7_75t INVx5_ASAP7_75t INVx6_ASAP7_75t}
     set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    # Fences (the aggregate meters' token loops) take no other cell: a repeater aimed inside one
+    # was legalized beside its load (run B9), so an aim inside a fence moves up to the rows above
+    # it, which the south band keeps free of fences.
+    set touchup_fences {}
+    foreach region [[ord::get_db_block] getRegions] {
+        foreach box [$region getBoundaries] {
+            lappend touchup_fences [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        }
+    }
+    set touchup_clearance [expr {2 * $dbu}]
+    proc touchup_clear_point {x y fences clearance} {
+        foreach box $fences {
+            lassign $box x0 y0 x1 y1
+            if {$x > $x0 - $clearance && $x < $x1 + $clearance && $y > $y0 - $clearance && $y < $y1 + $clearance} {
+                return [list $x [expr {$y1 + $clearance}]]
+            }
+        }
+        return [list $x $y]
+    }
     proc touchup_pin_xy {pin} {
         set inst [[ord::get_db_block] findInst [get_property [get_cells -of_objects $pin] full_name]]
         set iterm [$inst findITerm [get_property $pin lib_pin_name]]
@@ -235,7 +254,9 @@ if {$pass eq "eco_b0_2"} {
             if {$where > 0.0 && ![catch {insert_buffer -buffer_cell BUFx6f_ASAP7_75t_$flavour \
                     -load_pins [lmap load $loads {get_full_name $load}] -buffer_name touchup \
                     -net_name touchup_net} repeater]} {
-                $repeater setLocation [expr {round($dx + $where * ($cx - $dx))}] [expr {round($dy + $where * ($cy - $dy))}]
+                lassign [touchup_clear_point [expr {round($dx + $where * ($cx - $dx))}] \
+                    [expr {round($dy + $where * ($cy - $dy))}] $touchup_fences $touchup_clearance] x y
+                $repeater setLocation $x $y
                 $repeater setPlacementStatus PLACED
                 lappend moved $repeater
                 puts [format "eco: %s, %s at %.1f ps with a load %.1f um away, repeater %s at %.1f of the way" \
