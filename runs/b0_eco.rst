@@ -222,13 +222,92 @@ B4's sign-off lines::
 
 The three pins are loads of nets whose drivers the touch-up had upsized by
 one step at about 104 ps (``rebuffer11131`` from BUFx5 to BUFx6f), and whose
-new routes came out longer (134 ps on the flow's extraction). A touch-up that
-steps further and checks again after its route is the next change; it was
-not run.
+new routes came out longer (134 ps on the flow's extraction). The touch-up
+rounds of runs B5 to B10 below replace that single step.
 
 No hold fix met an endpoint under 20 ps of setup slack at either level
 (``eco: 0 hold endpoints had a setup margin under 20 ps`` in both passes), so
 no setup fix beside a hold fix was needed.
+
+Top touch-up rounds, runs B5 to B10
+-----------------------------------
+
+B5 to B10 ran ``make top-b0`` on the R42 top with T4's sign-off extraction
+(B4 had the flow's own), each changing only the touch-up at the end of the
+second pass (``flow/top/eco_b0.tcl``), and were judged on the flow's final
+extraction and timing, which read B4's three pins 7 to 11% slower than the
+sign-off command did. None of them had a sign-off run.
+
+The first pass left 77 data pins over 110 ps and setup at -14.2 ps on the
+estimates of its changed nets; the second repaired them (setup +0.5 ps, hold
++5.0 ps, no pin over on its estimates), but routing only its 414 changed
+nets left 434 violations after three calls, so it routed every signal net
+again, after which 292 nets had a pin over 100 ps on the extraction. Each
+touch-up round now extracts the routed top, treats every net with a pin over
+100 ps, mends the hold ends under 5 ps as the passes do, and routes the
+changed nets again, five rounds at most:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 50 10 10 22
+
+   * - Run
+     - Touch-up
+     - Setup (ps)
+     - Hold (ps)
+     - Pins over 110 ps (flow)
+   * - B5
+     - repeater halfway where a load lies over 40 um away, else one size up
+     - \-
+     - \-
+     - stopped: RSZ-3006, a clock gate's enable under dont_touch took no buffer
+   * - B6
+     - as B5, such nets upsized instead
+     - \-
+     - \-
+     - 42, worst 229 ps: the slices' pins were placed at the slices' origins
+   * - B7
+     - distances and aims from pin positions; three rounds
+     - +9.0
+     - +0.4
+     - 1, 126 ps
+   * - B8
+     - hold ends under 5 ps mended in each round; five rounds
+     - +4.9
+     - +5.0
+     - 1, 132 ps: each repeater took all six loads of one spread net
+   * - B9
+     - the repeater takes only the loads beyond half the span
+     - +2.2
+     - +5.0
+     - 3, 110 to 125 ps
+   * - B10
+     - aims inside a meter fence moved to the rows above it (commit 123ab71)
+     - +3.4
+     - +5.0
+     - 3, 110.4, 115.6 and 117.9 ps
+
+In B9 the repeaters of three nets, aimed halfway into the meters' fences,
+were legalized beside the previous round's repeater, so each round added
+one more cell at the far end of the same 52 to 69 um wire. B10 moves such
+aims above the fences, but the rows there are full, and the same three nets
+(``net13404``, ``net3997``, ``net4001``, drivers BUFx3 to BUFx5) kept their
+repeaters at the far end. B10 changes 1.89% of A0's instances
+(``scripts/eco_count.py``: 900 changed). The second pass alone changed
+1.23% of the cells it started from: it added 414 (306 of them touch-up
+repeaters) and resized 173. The flow's 110 to 118 ps would be about 100 to 110 ps in sign-off if
+B4's ratio holds; B10 is the B0 top that ``make signoff`` builds, and its
+sign-off run judges it.
+
+Report lines of B10's last rounds::
+
+    eco: net3997, BUFx3_ASAP7_75t_R at 119.9 ps with a load 52.3 um away, repeater touchup27052 at 0.5 of the way
+    eco: net13404, BUFx5_ASAP7_75t_R at 118.4 ps with a load 68.7 um away, repeater touchup27056 at 0.5 of the way
+    eco: touch-up round 6, 4 nets with a pin over 100 ps, 0 endpoints under 5 ps of hold slack
+    eco: touch-up left after 5 rounds
+    eco: eco_b0_2_after: setup wns 3.4 ps, tns 0.0 ps, 0 failing endpoints (slow)
+    eco: eco_b0_2_after: hold wns 5.0 ps, tns 0.0 ps, 0 failing endpoints (fast)
+    eco: eco_b0_2_after: transitions over the limit on 3 data pins and 0 clock pins
 
 Project checks on B0
 --------------------

@@ -629,6 +629,72 @@ it in this folder.
      - 0
      - -
      - Revision B0 ECO
+   * - B5
+     - top B0
+     - 6f46aab, edited
+     - stopped in the touch-up (RSZ-3006)
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - Revision B0 ECO
+   * - B6
+     - top B0
+     - 6f46aab, edited
+     - B0 ECO, flow timing only
+     - -
+     - -
+     - -
+     - -
+     - 0
+     - -
+     - Revision B0 ECO
+   * - B7
+     - top B0
+     - 6f46aab, edited
+     - B0 ECO, flow timing only
+     - +9.0
+     - 0
+     - +0.4
+     - -
+     - 0
+     - -
+     - Revision B0 ECO
+   * - B8
+     - top B0
+     - 6f46aab, edited
+     - B0 ECO, flow timing only
+     - +4.9
+     - 0
+     - +5.0
+     - -
+     - 0
+     - -
+     - Revision B0 ECO
+   * - B9
+     - top B0
+     - 4f31547
+     - B0 ECO, flow timing only
+     - +2.2
+     - 0
+     - +5.0
+     - -
+     - 0
+     - -
+     - Revision B0 ECO
+   * - B10
+     - top B0
+     - 123ab71
+     - B0 ECO, flow timing only
+     - +3.4
+     - 0
+     - +5.0
+     - -
+     - 0
+     - -
+     - Revision B0 ECO
 
 In R5 to R14 the worst setup figure includes the scan output ports and
 scan_en, which the functional constraints timed as ordinary ports until commits
@@ -656,3 +722,6 @@ scripts. The run names C1 to C8, I1 and I2, and M0 to M4 are those of their
 records.
 T4's figures are read from its timing reports, since the run stopped before
 its record. B3 and B4 give B0's hold at FF with 10 ps uncertainty.
+B5 to B10 differ only in the top B0 ECO's touch-up; B5 to B8 ran edits of
+``flow/top/eco_b0.tcl`` on commit 6f46aab that the later commits replace,
+and their figures are the flow's final timing with 10 ps hold uncertainty.
