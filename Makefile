@@ -254,6 +254,13 @@ $(TOP)/final.gds: $(TOP)/final.def $(SLICE)/final.gds flow/common/gds.py
 $(TOP)/final.png: $(TOP)/final.def
 	QT_QPA_PLATFORM=offscreen OUT=$(TOP) STAGE=final PICTURE_RESOLUTION=0.8 BLOCK_LEFS=$(SLICE)/qer_slice.lef $(PIN) openroad -no_splash -exit flow/common/final_picture.tcl > $(TOP)/final_picture.log 2>&1
 
+# Picture of the top's merged GDS, with the memories drawn as their LEF outlines (they have no layout)
+.PHONY: gds-picture
+gds-picture: $(TOP)/final_gds.png
+$(TOP)/final_gds.png: $(TOP)/final.gds scripts/gds_picture.py
+	$(PYTHON_EXE) scripts/gds_picture.py --gds $(TOP)/final.gds --top qer_top --lef $(MACRO_LEFS) \
+	  --outline $(EMPTY_CELLS) --out $@ --width 1600
+
 # Picture of the placed top
 $(TOP)/place.png: $(TOP)/place.odb
 	QT_QPA_PLATFORM=offscreen OUT=$(TOP) PICTURE_RESOLUTION=0.6 BLOCK_LEFS=$(SLICE)/qer_slice.lef $(PIN) openroad -no_splash -exit flow/common/picture.tcl > $(TOP)/picture.log 2>&1
