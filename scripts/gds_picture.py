@@ -1,8 +1,8 @@
 """Picture of a merged GDS, with the outlines of cells that have no layout.
 
 The memories of the kit come without layout, so in the merged GDS of the top
-they are empty cells. This script draws the layout as KLayout shows it, leaves
-shows only the routing layers M1 to M7 (the supply mesh on M8 and M9 covers
+they are empty cells. This script draws the layout as KLayout shows it, on
+the routing layers M1 to M7 only (the supply mesh on M8 and M9 covers
 the whole strip at this scale, and the cells' base layers are too fine to
 read), and fills each placement of an empty cell with its outline from the
 LEF, so that the memories of every slice show. Nothing is written back to the
