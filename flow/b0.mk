@@ -32,6 +32,8 @@ endef
 b0: slice-b0 top-b0 b0-views b0-counts
 SLICE_B0_VIEWS = $(SLICE_B0)/qer_slice.lef $(SLICE_B0)/qer_slice_slow.lib $(SLICE_B0)/qer_slice_typical.lib \
   $(SLICE_B0)/qer_slice_fast.lib
+# Defined here, ahead of b0-views, since make expands a rule's prerequisites where it reads the rule
+TOP_B0_VIEWS = $(TOP_B0)/qer_top.lef $(TOP_B0)/qer_top_slow.lib $(TOP_B0)/qer_top_typical.lib $(TOP_B0)/qer_top_fast.lib
 slice-b0: $(SLICE_B0)/final.gds
 top-b0: $(TOP_B0)/final.gds
 b0-views: $(SLICE_B0_VIEWS) $(TOP_B0_VIEWS)
@@ -119,8 +121,7 @@ $(TOP_B0)/final.gds: $(TOP_B0)/final.def $(SLICE_B0)/final.gds flow/common/gds.p
 	  --allow-empty $(EMPTY_CELLS) --out $@ > $(TOP_B0)/gds.log 2>&1 || { tail -20 $(TOP_B0)/gds.log; exit 1; }
 	@tail -3 $(TOP_B0)/gds.log
 
-# Top B0 views, one corner a session, from A0's view script on the B0 database and the slice's B0 views
-TOP_B0_VIEWS = $(TOP_B0)/qer_top.lef $(TOP_B0)/qer_top_slow.lib $(TOP_B0)/qer_top_typical.lib $(TOP_B0)/qer_top_fast.lib
+# Top B0 views (TOP_B0_VIEWS), one corner a session, from A0's view script on the B0 database and the slice's B0 views
 TOP_B0_VIEW_ENV = TOP=qer_top SDC=$(TOP_B0_SDC) OUT=$(TOP_B0) BLOCK_LEFS=$(SLICE_B0)/qer_slice.lef
 
 $(TOP_B0)/abstract.inputs: FORCE $(TOP_B0)/final.odb $(SLICE_B0_VIEWS)
