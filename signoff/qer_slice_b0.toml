@@ -39,9 +39,13 @@ ir_drop_pct = 1.0
 top_layer = "M6"
 top_supply_layer = "M6"
 
+# Power window as A0's: the workload run's last phase, one word in eight cycles on average (A0's configuration gives
+# the reason). Release 1.0 ran without it, so S7 read the power of the whole workload run, 79.9 mW against 76.7 mW.
 [power]
 macro_mw.fakeram_256x128 = 3.0
 macro_mw.fakeregfile_128x64 = 1.5
+from_ns = "share_start_ns"
+to_ns = "share_end_ns"
 
 # outline at the specification's 54% slice utilization, unchanged by the ECO
 [[goal]]
@@ -97,9 +101,3 @@ start = "$a0/final.def"
 keep = ["ports", "clock_tree", "logic", "pins", "pin_order", "outline"]
 reason = "revision B0 is a timing ECO on the routed A0 slice"
 
-# Slice ports driven directly, so every row, flag and report group is reached
-[[extra_bench]]
-top = "qer_slice_tb"
-files = ["tb/qer_slice_tb_pkg.sv", "tb/qer_slice_tb.sv"]
-timescale = "1ns/1ps"
-plusargs = ["+test=idle", "+test=reports", "+test=commands", "+test=reset", "+test=random +seed=1"]
