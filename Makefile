@@ -221,8 +221,8 @@ $(TOP)/qer_top_fast.lib: $(TOP)/abstract.inputs
 
 $(TOP)/qer_top.lef: $(TOP)/qer_top_slow.lib ;
 
-# Hand-off views of both revisions, a folder for each revision and level: GDS, LEF, Liberty at three corners,
-# netlist, SPEF and SDC
+# Hand-off views of both revisions, a folder for each revision and level: the routed database, GDS, LEF, Liberty
+# at three corners, netlist, SPEF and SDC
 # B0's constraints read A0's from the folder above them, so they go into a b0 folder beside A0's. A view that
 # is missing fails the hand-off once everything else has been gathered.
 HANDOFF = $(BUILD)/handoff
@@ -233,7 +233,7 @@ handoff: slice top slice-b0 top-b0 b0-views
 	  built=$(BUILD)/$$level; [ $$revision = b0 ] && built=$(BUILD)/$${level}_b0; \
 	  out=$(HANDOFF)/$$revision/$$level; \
 	  mkdir -p $$out; \
-	  { cp $$built/final.gds $$out/$$level.gds && cp $$built/final.v $$out/$$level.v \
+	  { cp $$built/final.odb $$out/$$level.odb && cp $$built/final.gds $$out/$$level.gds && cp $$built/final.v $$out/$$level.v \
 	    && cp $$built/final.spef $$out/$$level.spef && cp constraints/$${level}_*.sdc $$out/; } || status=1; \
 	  if [ $$revision = b0 ]; then mkdir -p $$out/b0; cp constraints/b0/$${level}_b0_*.sdc $$out/b0/ || status=1; fi; \
 	  for view in $$level.lef $${level}_slow.lib $${level}_typical.lib $${level}_fast.lib; do \

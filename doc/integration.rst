@@ -394,6 +394,9 @@ in ``build/handoff/a0`` and ``build/handoff/b0``, a folder for each level.
 
    * - File
      - Contents
+   * - ``LEVEL.odb``
+     - the routed database of the router (OpenROAD's format), with the
+       fillers and the supply grid. The top's names the slice as a macro.
    * - ``LEVEL.gds``
      - the layout. The top's holds the slices' layout of the same revision.
    * - ``LEVEL.lef``
