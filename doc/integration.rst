@@ -359,27 +359,26 @@ package and the bumps is the chip's own.
    * - slice
      - 1%
      - its M6 pins to its cells and memories
-     - 0.49% in run S3, on the layout that run S4 signed off (record *Slice
-       sign-off runs*)
+     - A0: 0.56% on VDD, 0.55% on VSS (run S6); B0: 0.58% and 0.56% (S7)
    * - top
      - 2%
      - the bump pads to its own cells and to the slices' M6 pins, each slice
        drawing its own run's current
-     - 4.07% on VDD and 4.30% on VSS in run T2 on the R32 layout, whose M8 and
-       M9 straps stood only under the bumps (record *Slice views, repair at
-       global route and the south band*)
+     - A0: 1.42% on VDD, 1.55% on VSS (T5); B0: 1.46% and 1.62% (T6)
 
-The 10 um mesh replaced that grid after T2, and no sign-off run of the top on
-it has a record yet. Its figures, the drop of each rail in percent and in mV,
-will stand in that run's record in ``runs/`` and in the README's table, and
-``signoff/pending`` holds T2's figure until then. B0 leaves the grid as A0
-has it, but its added cells draw current too. The IR check has not run on
-B0, and its figures will come from B0's sign-off runs in the same places.
+These are the sign-off command's static figures from the release run (record
+*Release 1.0*), on the 10 um M8 and M9 mesh with M7 straps over each slice
+(record *Top static IR drop and its power grid*). B0 leaves the grid as A0
+has it. Its figures read a little higher, and its slices' power was read
+over their whole workload run (see below), which may account for part of it;
+the two causes were not separated.
 
 The 80 memories draw 144 mW at their specified power, 3.0 mW for each
-256x128 macro and 1.5 mW for each 128x64 macro. The block drew 614 mW at TT
-on the testbench's workload in run T2 (``runs/signoff.csv``), an estimate
-because its memories count at that specified power.
+256x128 macro and 1.5 mW for each 128x64 macro. The block drew 621.8 mW at TT
+on the testbench's workload in run T5 (``runs/signoff.csv``), an estimate
+because its memories count at that specified power. B0's 647.8 mW (T6) counts
+each slice at the power of its whole workload run rather than of the shared
+phase that A0 reads, so it is not comparable with A0's.
 
 
 Hand-off views
@@ -447,9 +446,9 @@ A0 and B0
    * - SDC
      - A0's, with hold uncertainty 10 ps and maximum transition 110 ps
 
-In the draft runs B1 and B2 on earlier A0 layouts, the ECO changed 0.12% of
-the slice's instances and 0.16% of the top's (record *Revision B0 ECO on the
-S4 slice and the R32 top*).
+In release 1.0 the ECO changed 5 of the slice's 27,277 instances (0.02%) and
+900 of the top's 47,631 (1.89%): runs B11 and B12 of the record *Revision B0
+ECO*.
 
 Estimates
 ~~~~~~~~~

@@ -309,34 +309,154 @@ Report lines of B10's last rounds::
     eco: eco_b0_2_after: hold wns 5.0 ps, tns 0.0 ps, 0 failing endpoints (fast)
     eco: eco_b0_2_after: transitions over the limit on 3 data pins and 0 clock pins
 
+Release run: B11, B12 and trial B13
+-----------------------------------
+
+The release run (record *Release 1.0*, commit dbf64e5) built both B0 levels
+from its own A0 layouts and the sign-off extractions of S6 and T5, and the
+sign-off command then judged them whole: S7 on the slice and T6 on the top.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Slice A0 (S6)
+     - Slice B0 (B11, S7)
+     - Top A0 (T5)
+     - Top B0 (B12, T6)
+   * - hold WNS at FF, 10 ps uncertainty (ps)
+     - -0.7 (flow, 1 end)
+     - +6.5
+     - -1.9 (flow, 13 ends)
+     - +2.5
+   * - hold TNS at FF (ps)
+     - -0.7 (flow)
+     - 0.0
+     - -9.7 (flow)
+     - 0.0
+   * - data pins over 110 ps at SS
+     - 0
+     - 0 (worst 92.9 ps)
+     - 34 (flow)
+     - 0 (worst 106.2 ps)
+   * - setup WNS at SS (ps)
+     - +33.9
+     - +33.9
+     - +0.9
+     - +8.6
+   * - setup TNS at SS (ps)
+     - 0.0
+     - 0.0
+     - 0.0
+     - 0.0
+   * - instances added, resized, moved, removed
+     - \-
+     - 3, 2, 0, 0 (0.02% of 27,277)
+     - \-
+     - 635, 264, 1, 0 (1.89% of 47,631)
+
+The A0 columns give the sign-off command's figures with A0's own constraints,
+and the flow's start figures of each ECO with B0's (the first pass's
+``eco_b0_1_before`` lines of B11 and B12). The B0 columns are the sign-off command's, from S7 and T6;
+the counts are ``scripts/eco_count.py``'s.
+
+T6's lines::
+
+    slack | setup/func/SS | pass | 0.008598 ns (at least 0), u_agg_bank.sum_valid_q$_DFF_P_/QN to
+        u_agg_bank.g_meter[3].u_meter.u_counters_gate.u_icg/ENA
+    slack | hold/func/FF | pass | 0.002497 ns (at least 0), u_agg_bank.pick_packets_q[21]$_DFF_P_/QN to
+        u_agg_bank.g_meter[23].u_meter.packets[22]$_DFF_P_/SI
+    electrical | slew/func/SS | pass | 0 pins over; worst touchup27052/A 0.1062 ns (at most 0.11)
+    SIGNOFF PASS qer_top_b0: 30 passed; not applicable: antenna, rebuilt, faults, record
+
+The sign-off command read the worst of B10's three pins (117.9 ps on the
+flow's extraction) at 106.2 ps, 10% less, as B4's ratio had suggested.
+
+No hold fix of B11 or B12 met an endpoint under 20 ps of setup slack
+(``eco: 0 hold endpoints had a setup margin under 20 ps`` in each pass), so
+no setup fix beside a hold fix was needed.
+
+Trial B13, after the release
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The three pins of B10 and B12 sit at the far end of chains of touch-up
+repeaters: ``net3997`` (driver ``rebuffer3997``, BUFx3 at x = 499 um) runs
+51 um to ``touchup27052`` at x = 549.94 um, which drives ``touchup27047``,
+``touchup27037`` and ``touchup27013`` in the next three rows at the same x.
+A query of B12's database showed why: ``insert_buffer`` made each repeater
+a member of its loads' fence group (33 touch-up repeaters were in a meter's
+group), and the legalizer then kept it inside that fence, at the fence's
+edge nearest its aim (x = 549.936 um is the west edge of ``meter_18``), so
+each round put one more repeater at the far end of the same wire. The rows
+above the fences had room: 279 gaps of a BUFx6f's width or more between
+x = 499 and 550 um in the rows from 17.82 to 23 um.
+
+Trial B13 took each new touch-up repeater out of its group (the patch
+``runs/b13_touchup_group.patch`` to ``flow/top/eco_b0.tcl``, applied with
+``patch -p1``) and ran the second pass
+again on B12's first-pass database and extraction (``build/qer_top_b0/
+eco_b0_1.odb`` and ``.spef`` of the release run), at eight threads:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Second pass
+     - B12 (release)
+     - B13 (trial)
+   * - nets over 100 ps at the touch-up rounds
+     - 292, 35, 12, 5, 5, then 4 left
+     - 292, 30, 6, 2, then 0
+   * - cells the legalizer moved over 12 rows, worst
+     - 41 (32.1 um), then 8, 5, 5, 5 (34.6 um)
+     - 29 (15.6 um), then 2 (9.5 um)
+   * - data pins over 110 ps (flow)
+     - 3, worst 117.9 ps
+     - 0
+   * - setup WNS at SS, hold WNS at FF (flow, ps)
+     - +3.4, +5.0
+     - +4.8, +5.0
+   * - cells added, resized by the second pass
+     - 414, 173 (1.23%)
+     - 391, 174 (1.18%)
+
+B13 had no sign-off run, no GDS and no change count against A0, and its
+first pass is B12's. Release 1.0 keeps B12, which passed sign-off in T6, and
+the flow does not carry the patch, so that ``make signoff`` still builds the
+B12 that T6 judged. Adopting it needs a new release run. Until
+then the B0 top carries four stacked touch-up repeaters on each of three
+nets (about 15 cells that do nothing), and its worst transition, 106.2 ps,
+has 3.8 ps to the limit.
+
 Project checks on B0
 --------------------
 
-``make signoff-scripts-b0`` ran on B1 and B2 with the sign-off extraction of
-both. Flat timing passes in both modes at SS and FF for the slice alone and
-for the top with its eight B1 slices, but for the top's functional setup at SS
-(-60.6 ps on 522 endpoints, the same aggregate loops). Flat hold at FF is
-+6.0 ps for the slice alone and +2.3 ps for the top with its slices::
+In the release run ``make signoff-scripts-b0`` ran the layout targets and
+flat timing on B11 and B12 with S7's and T6's extractions. Flat timing passes
+in both modes at SS and FF, for the slice alone and for the top with its
+eight B11 slices::
 
-    flat: qer_top func FF setup WNS 232.9 ps TNS 0.0 ps (0 endpoints), hold WNS 2.3 ps TNS 0.0 ps (0 endpoints) (36 s)
+    flat: qer_top func SS setup WNS 8.4 ps TNS 0.0 ps (0 endpoints), hold WNS 25.0 ps TNS 0.0 ps (0 endpoints) (11 s)
+    flat: qer_top func FF setup WNS 234.1 ps TNS 0.0 ps (0 endpoints), hold WNS 2.4 ps TNS 0.0 ps (0 endpoints) (12 s)
+    flat: qer_slice func FF setup WNS 280.4 ps TNS 0.0 ps (0 endpoints), hold WNS 6.5 ps TNS 0.0 ps (0 endpoints) (2 s)
 
-The layout targets pass (SLVT 4.09% and 6.40%, hold buffers 0.96% and 1.86%
-of cell area, slice utilization 53.28%, channels 11.664 um at most) but for
-clock skew, which the ECO does not touch: 22.0 ps in the slice against 20 ps
-at SS, and 31.0 ps at SS and 27.0 ps at FF at the top against 25 ps, as in A0.
+The layout targets pass (SLVT 4.00% and 16.84%, hold buffers 1.26% and
+3.61% of cell area, slice utilization 53.30%, channels 11.664 um at most,
+slice clock skew 14.0 ps at SS and 9.4 ps at FF) but for the top's clock
+skew, 84.6 ps at SS and 63.0 ps at FF against 25 ps (A0: 79.5 and 61.9 ps).
+The ECO leaves the tree as A0 has it (T6's frozen check); the figures moved
+with the new extraction of the clock wires' neighbours.
+
+The earlier runs B1 and B2 ran the same checks with the sign-off extraction
+of both; their figures stand in the run table.
 
 What was not run
 ----------------
 
-- The whole sign-off command on either B0 level. B1 ran the slack,
-  electrical and frozen checks, and an earlier B1 version (one pass, BUFx2
-  allowed) also the sdc check, which passed with the B0 constraints. B2 ran
-  the slack, electrical and frozen checks.
-- DRC, LVS, antenna, equivalence, gate-level simulation, power and IR drop on
-  B0. The router reported no violation after each pass, and each GDS was
-  written, but neither was checked further.
-- The B0 rows of ``runs/signoff.csv``, which a recorded whole run writes.
-- B1 has no hold fix that met a setup-critical end, so the slice's stage ran
-  that branch only in a trial with a 300 ps setup-critical margin, where one
-  memory input (``u_command.g_table[0].u_table.u_ram/ce_in``) took a buffer
-  beside the endpoint and kept its setup slack over the floor.
+- The four-state reset run and the scan flush on B0's netlists, since B0
+  keeps A0's logic, chains and clock tree (frozen checks of S7 and T6); both
+  pass on A0.
+- ``signoff run --release`` on the B0 top, which the open clock-skew item
+  rules out (record *Release 1.0*).
+- A sign-off run of trial B13.
+- B3 and B4, and B5 to B10, had no whole sign-off run; B11 and B12 are their
+  successors on the release's layouts.

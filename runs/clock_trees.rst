@@ -261,3 +261,14 @@ repeat these figures. The committed top script was run again through its
 clock-tree stage and repeated C6's report lines, but not routed again. The
 slice's GDS was not made. All memory timing rests on the typical-only memory
 views, so the memory offsets and the memory paths are estimates.
+
+Release 1.0
+-----------
+
+The release run (record *Release 1.0*, commit dbf64e5) measured the same
+trees on its own layouts with ``make signoff-scripts`` and
+``make signoff-scripts-b0``, on the sign-off extractions: the slice 14.0 ps
+at SS and 9.4 ps at FF in both revisions, the top 79.5 ps at SS and 61.9 ps
+at FF in A0 and 84.6 ps and 63.0 ps in B0, whose tree is A0's (T6's frozen
+check) with new neighbours along its wires. No further attempt at the top's
+tree was made in that session, so the item stays open.

@@ -695,6 +695,105 @@ it in this folder.
      - 0
      - -
      - Revision B0 ECO
+   * - R43
+     - slice
+     - dbf64e5
+     - final (release run)
+     - +24.4
+     - 0
+     - +6.4
+     - 2
+     - 0
+     - 3,948
+     - Release 1.0
+   * - R44
+     - top
+     - dbf64e5
+     - final (release run)
+     - -2.3
+     - -0.005
+     - +5.3
+     - 3
+     - 0
+     - 7,053
+     - Release 1.0
+   * - S6
+     - slice
+     - dbf64e5
+     - sign-off of R43, SIGNOFF PASS
+     - +33.9
+     - 0
+     - +5.0
+     - -
+     - 0
+     - 3,948
+     - Release 1.0
+   * - T5
+     - top
+     - dbf64e5
+     - sign-off of R44, SIGNOFF PASS
+     - +0.9
+     - 0
+     - +3.2
+     - -
+     - 0
+     - 7,053
+     - Release 1.0
+   * - B11
+     - slice B0
+     - dbf64e5
+     - B0 ECO on R43 (release run)
+     - +24.4
+     - 0
+     - +7.3
+     - -
+     - 0
+     - -
+     - Revision B0 ECO
+   * - B12
+     - top B0
+     - dbf64e5
+     - B0 ECO on R44 (release run)
+     - +3.4
+     - 0
+     - +5.0
+     - -
+     - 0
+     - -
+     - Revision B0 ECO
+   * - S7
+     - slice B0
+     - dbf64e5
+     - sign-off of B11, SIGNOFF PASS
+     - +33.9
+     - 0
+     - +6.5
+     - -
+     - 0
+     - 3,948
+     - Release 1.0
+   * - T6
+     - top B0
+     - dbf64e5
+     - sign-off of B12, SIGNOFF PASS
+     - +8.6
+     - 0
+     - +2.5
+     - -
+     - 0
+     - 7,131
+     - Release 1.0
+   * - B13
+     - top B0
+     - dbf64e5 and a patch
+     - trial: B12's second pass again, flow timing only
+     - +4.8
+     - 0
+     - +5.0
+     - -
+     - 0
+     - -
+     - Revision B0 ECO
 
 In R5 to R14 the worst setup figure includes the scan output ports and
 scan_en, which the functional constraints timed as ordinary ports until commits
@@ -725,3 +824,9 @@ its record. B3 and B4 give B0's hold at FF with 10 ps uncertainty.
 B5 to B10 differ only in the top B0 ECO's touch-up; B5 to B8 ran edits of
 ``flow/top/eco_b0.tcl`` on commit 6f46aab that the later commits replace,
 and their figures are the flow's final timing with 10 ps hold uncertainty.
+R43 to T6 are the parts of the release run, one ``make signoff`` on a clean
+checkout of commit dbf64e5 (record *Release 1.0*); S6, T5, S7 and T6 wrote
+``runs/signoff.csv``. B11 and B12 give the flow's final figures of each
+ECO, with B0's 10 ps hold uncertainty; S7 and T6 the sign-off command's.
+B13 ran ``flow/top/eco_b0.tcl`` with the patch
+``runs/b13_touchup_group.patch``, which release 1.0 does not carry.
