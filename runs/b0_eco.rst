@@ -423,9 +423,10 @@ B13 had no sign-off run, no GDS and no change count against A0, and its
 first pass is B12's. Release 1.0 keeps B12, which passed sign-off in T6, and
 the flow does not carry the patch, so that ``make signoff`` still builds the
 B12 that T6 judged. Adopting it needs a new release run. Until
-then the B0 top carries four stacked touch-up repeaters on each of three
-nets (about 15 cells that do nothing), and its worst transition, 106.2 ps,
-has 3.8 ps to the limit.
+then the B0 top carries chains of four touch-up repeaters in adjacent rows
+at a fence's edge on each of five nets (``net3997``, ``net4001``,
+``net12890``, ``net13211``, ``net13404``), 20 cells where five would serve,
+and its worst transition, 106.2 ps, has 3.8 ps to the limit.
 
 Project checks on B0
 --------------------
