@@ -240,6 +240,16 @@ S10, ``signoff run signoff/qer_slice_b0.toml --release`` at the same commit::
     PASS  record       20 of 20 items passed, 0 s
     SIGNOFF PASS qer_slice_b0: 30 passed; not applicable: antenna, rebuilt, levels, faults
 
+Continuous integration
+----------------------
+
+``.ci/run`` on a clean clone of commit 3d775a5 with an empty ``HOME`` (it
+installs its packages and runs ``make ci``)::
+
+    ci: ci-sources-top passed in 1069 s
+    ci: 1069 s in all
+    6 passed, 0 failed
+
 What this run did not do
 ------------------------
 
