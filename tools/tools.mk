@@ -18,6 +18,8 @@ PNR_RUN = $(PNR) -threads $(THREADS) -no_splash -exit -log $(2).log $(1)
 SIM = poppy
 # Four-state run of a file list (1) with its bench as top (2); exits 1 on an error or a failed assertion
 SIM_RUN = $(SIM) sim -f $(1) --top $(2)
+# The same on netlists, with the cells' paths and timing checks off, on the pinned cores
+SIM_NETLIST_RUN = $(PIN) $(SIM) sim -f $(1) --top $(2) -nospecify --threads $(THREADS)
 
 # Equivalence checker
 EQUIV = eqcheck
