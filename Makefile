@@ -323,11 +323,11 @@ ci-early: $(SLICE)/place.odb $(SLICE_VIEWS) $(TOP)/synth.v
 CHECKS ?= $(BUILD)/checks
 PYTHON ?= python3
 
-.PHONY: signoff-scripts measure-targets measure-run flat-timing flat-timing-run four-state scan-shift \
-	scan-shift-slice scan-shift-top scan-shift-run test-signoff-scripts
+.PHONY: signoff-scripts measure-targets measure-run flat-timing flat-timing-run four-state four-state-netlist \
+	scan-shift scan-shift-slice scan-shift-top scan-shift-run test-signoff-scripts
 
 signoff-scripts:
-	@status=0; for check in measure-targets flat-timing four-state scan-shift; do \
+	@status=0; for check in measure-targets flat-timing four-state four-state-netlist scan-shift; do \
 	  $(MAKE) --no-print-directory $$check || { status=1; echo "signoff-scripts: $$check FAILED"; }; \
 	done; exit $$status
 
@@ -421,6 +421,35 @@ four-state:
 	@$(call SIM_RUN,$(FOUR_STATE_OUT)/files.f,four_state_tb) 2>&1 | tee $(FOUR_STATE_OUT)/simulation.log \
 	  | grep --line-buffered -E '^four_state:|ERROR'
 	@grep -q '^four_state: PASS' $(FOUR_STATE_OUT)/simulation.log
+
+# Four-state reset simulation of the netlists
+# The same bench on the top's netlist and the slice's, which the top instantiates eight times. The platform
+# models only the RVT cells, so each model file is also copied with the LVT and SLVT names into the output folder.
+FOUR_STATE_NETLISTS ?= $(SLICE_NETLIST) $(TOP_NETLIST)
+FOUR_STATE_NETLIST_OUT ?= $(CHECKS)/four_state_netlist
+FOUR_STATE_MODELS = models/fakeram_256x128.sv models/fakeregfile_128x64.sv
+NETLIST_CELL_MODELS = $(wildcard $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_*.v) \
+  $(PLATFORM_DIR)/verilog/stdcell/empty.v
+
+four-state-netlist:
+	@for file in $(FOUR_STATE_NETLISTS) $(FOUR_STATE_MODELS) $(NETLIST_CELL_MODELS); do \
+	  [ -f $$file ] || { echo "four_state: FAIL missing file $$file"; exit 1; }; \
+	done
+	@echo "four_state: netlists $(FOUR_STATE_NETLISTS)"
+	@rm -rf $(FOUR_STATE_NETLIST_OUT); mkdir -p $(FOUR_STATE_NETLIST_OUT)/cells
+	@for file in $(NETLIST_CELL_MODELS); do \
+	  for flavour in R L SL; do \
+	    sed "s/_ASAP7_75t_R\b/_ASAP7_75t_$$flavour/g" $$file \
+	      > $(FOUR_STATE_NETLIST_OUT)/cells/$$(basename $$file .v)_$$flavour.v; \
+	  done; \
+	done
+	@{ echo +define+NETLIST; printf '%s\n' $(FOUR_STATE_NETLISTS) $(FOUR_STATE_MODELS) tests/four_state_tb.sv; \
+	  printf -- '-v %s\n' $(FOUR_STATE_NETLIST_OUT)/cells/*.v; } > $(FOUR_STATE_NETLIST_OUT)/files.f
+	@start=$$(date +%s); \
+	$(call SIM_NETLIST_RUN,$(FOUR_STATE_NETLIST_OUT)/files.f,four_state_tb) 2>&1 \
+	  | tee $(FOUR_STATE_NETLIST_OUT)/simulation.log | grep --line-buffered -E '^four_state:|ERROR|error:'; \
+	status=$$?; echo "four_state: simulation took $$(( $$(date +%s) - start )) s"; exit $$status
+	@grep -q '^four_state: PASS' $(FOUR_STATE_NETLIST_OUT)/simulation.log
 
 # Scan shift through every chain
 # The cells are modelled from the functions in their Liberty files, at any corner.

@@ -36,9 +36,14 @@ module four_state_tb;
   logic [SCAN_CHAINS-1:0] scan_in = '0;
   logic [SCAN_CHAINS-1:0] scan_out;
 
+  // A netlist has its parameters fixed and its hierarchy flattened
+`ifdef NETLIST
+  qer_top dut (
+`else
   qer_top #(
     .NUM_AGG (NUM_AGG)
   ) dut (
+`endif
     .clk        (clk),
     .rst_n      (rst_n),
     .clk_cfg    (clk_cfg),
@@ -108,6 +113,12 @@ module four_state_tb;
   end
 
   // Aggregate meter state, by hierarchy
+  // A netlist keeps no meter hierarchy, so there only the outputs are checked.
+`ifdef NETLIST
+  task automatic check_meters(string when);
+    $display("four_state: aggregate meters not probed in a netlist %s", when);
+  endtask
+`else
   logic [NUM_AGG-1:0] meter_unknown;
 
   for (genvar meter = 0; meter < NUM_AGG; meter++) begin : g_meter
@@ -125,6 +136,7 @@ module four_state_tb;
       $display("four_state: all %0d aggregate meters known %s", NUM_AGG, when);
     end
   endtask
+`endif
 
   // Read one register over the four-phase handshake
   task automatic read_register(input logic [15:0] address, output logic [31:0] data);
