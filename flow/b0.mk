@@ -28,7 +28,7 @@ define spef_digest
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "digest: $@ changed"; fi
 endef
 
-.PHONY: b0 slice-b0 top-b0 b0-views b0-counts signoff-b0 signoff-scripts-b0 test-b0
+.PHONY: b0 slice-b0 top-b0 b0-views b0-counts signoff-b0 signoff-scripts-b0 four-state-b0 scan-shift-b0 test-b0
 b0: slice-b0 top-b0 b0-views b0-counts
 SLICE_B0_VIEWS = $(SLICE_B0)/qer_slice.lef $(SLICE_B0)/qer_slice_slow.lib $(SLICE_B0)/qer_slice_typical.lib \
   $(SLICE_B0)/qer_slice_fast.lib
@@ -176,8 +176,9 @@ TOP_B0_SPEF_SS ?= $(if $(TOP_B0_CURRENT),$(TOP_B0_SIGNOFF)/parasitics/SS.spef,$(
 TOP_B0_SPEF_FF ?= $(if $(TOP_B0_CURRENT),$(TOP_B0_SIGNOFF)/parasitics/FF.spef,$(TOP_B0)/final.spef)
 CHECKS_B0 ?= $(BUILD)/checks_b0
 
-# Layout and clock targets and flat timing on B0
-# The hold buffers that each level's repairs put in are counted from A0's logs and the ECO's.
+# Layout and clock targets, flat timing, the four-state reset simulation and the scan shift on B0
+# The hold buffers that each level's repairs put in are counted from A0's logs and the ECO's. The ECO's hold
+# buffers sit on scan paths, so the netlists are simulated again.
 signoff-scripts-b0:
 	@status=0; \
 	for corner in SS FF; do \
@@ -201,7 +202,22 @@ signoff-scripts-b0:
 	    FLAT_NETLISTS='$$(SLICE_B0_NETLIST) $$(TOP_B0_NETLIST)' FLAT_SPEF='$$(TOP_B0_SPEF_'$$corner')' \
 	    FLAT_BLOCK_SPEF='$$(SLICE_B0_SPEF_'$$corner')' FLAT_SDC=constraints/b0/qer_top_b0_$$mode.sdc \
 	    FLAT_OUT=$(CHECKS_B0)/flat/qer_top_$${mode}_$$corner || status=1; \
-	done; done; exit $$status
+	done; done; \
+	for check in four-state-b0 scan-shift-b0; do \
+	  $(MAKE) --no-print-directory $$check || { status=1; echo "signoff-scripts-b0: $$check FAILED"; }; \
+	done; exit $$status
+
+four-state-b0:
+	@$(MAKE) --no-print-directory four-state-netlist FOUR_STATE_NETLISTS='$$(SLICE_B0_NETLIST) $$(TOP_B0_NETLIST)' \
+	  FOUR_STATE_NETLIST_OUT=$(CHECKS_B0)/four_state_netlist
+
+scan-shift-b0:
+	@status=0; \
+	$(MAKE) --no-print-directory scan-shift-run SCAN_NETLISTS='$$(SLICE_B0_NETLIST)' \
+	  SCAN_OUT=$(CHECKS_B0)/scan/qer_slice || status=1; \
+	$(MAKE) --no-print-directory scan-shift-run SCAN_TOP=qer_top SCAN_NETLISTS='$$(SLICE_B0_NETLIST) $$(TOP_B0_NETLIST)' \
+	  SCAN_CLOCKS="clk clk_cfg" SCAN_OUT=$(CHECKS_B0)/scan/qer_top || status=1; \
+	exit $$status
 
 # The ECO count's own test, against its bad case
 test-b0:
