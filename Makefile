@@ -452,8 +452,9 @@ four-state-netlist:
 	@grep -q '^four_state: PASS' $(FOUR_STATE_NETLIST_OUT)/simulation.log
 
 # Scan shift through every chain
-# The cells are modelled from the functions in their Liberty files, at any corner.
-SCAN_LIBS = $(filter %nldm_220123.lib %.lib.gz,$(LIBS_SS))
+# The script traces the chains and writes the bench, which the simulator runs on the netlists with the platform's
+# cell models at zero delay, as in the netlist reset run. The platform models only the RVT cells, so each model file
+# is also copied with the LVT and SLVT names into the check's output folder.
 SCAN_MODELS = models/fakeram_256x128.sv models/fakeregfile_128x64.sv
 
 scan-shift:
@@ -472,8 +473,16 @@ scan-shift-top:
 	  SCAN_CLOCKS="clk clk_cfg"
 
 scan-shift-run:
-	@$(PIN) $(PYTHON) scripts/scan_shift.py --netlist $(SCAN_NETLISTS) --top $(SCAN_TOP) --liberty $(SCAN_LIBS) \
-	  --models $(SCAN_MODELS) --clocks $(SCAN_CLOCKS) --work $(SCAN_OUT) --threads $(THREADS)
+	@rm -rf $(SCAN_OUT); mkdir -p $(SCAN_OUT)/cells
+	@for file in $(NETLIST_CELL_MODELS); do \
+	  [ -f $$file ] || { echo "scan: FAIL missing file $$file"; exit 1; }; \
+	  for flavour in R L SL; do \
+	    sed "s/_ASAP7_75t_R\b/_ASAP7_75t_$$flavour/g" $$file > $(SCAN_OUT)/cells/$$(basename $$file .v)_$$flavour.v; \
+	  done; \
+	done
+	@$(PIN) $(PYTHON) scripts/scan_shift.py --netlist $(SCAN_NETLISTS) --top $(SCAN_TOP) --cells $(SCAN_OUT)/cells/*.v \
+	  --models $(SCAN_MODELS) --clocks $(SCAN_CLOCKS) --work $(SCAN_OUT) \
+	  --simulator '$(call SIM_NETLIST_RUN,$(abspath $(SCAN_OUT))/files.f,scan_shift_tb)'
 
 # Each check against its bad case in tests/cases
 test-signoff-scripts:

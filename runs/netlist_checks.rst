@@ -110,3 +110,65 @@ What was not run
   top's eight instances.
 - The aggregate meters' own state on the netlists, which is checked on the
   RTL only.
+
+Scan shift in the simulator
+---------------------------
+
+The scan shift used to model the cells from their Liberty functions, with a
+latch model of its own for the clock gates, and to compile the bench with an
+open simulator. It now keeps its chain tracing and checking but hands the bench
+to the simulator through the Makefile (``SIM_NETLIST_RUN``, as the netlist
+reset run does), with the platform's cell models at zero delay and the same LVT
+and SLVT copies. The scan flops, clock gates and latches are then the kit's own
+models. The platform's models cover every cell type of the four sign-off
+netlists, so no model was written. The netlists hold no lockup latches. The
+simulator runs in four states, so a bit that is still unknown after a chain's
+length now fails the chain. Before, every flop started at a random value.
+
+The same release 1.0 sign-off netlists were run on four cores, through ``make
+scan-shift`` and ``make scan-shift-b0`` with the outputs in a separate folder.
+Every chain traced as before and every one passed::
+
+    scan: 4977 scan flops in qer_slice, 4977 on the traced chains
+    scan: PASS every chain of qer_slice
+    scan: 48461 scan flops in qer_top, 48461 on the traced chains
+    scan: simulated in 4 s
+    scan: PASS every chain of qer_top
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Before
+     - After
+   * - A0 slice
+     - PASS, 111 s
+     - PASS, 4 s
+   * - A0 top
+     - PASS, 747 s
+     - PASS, 12 s
+   * - B0 slice
+     - PASS, 127 s
+     - PASS, 4 s
+   * - B0 top
+     - PASS, 725 s
+     - PASS, 11 s
+   * - peak memory, top
+     - 3.2 GB
+     - 0.6 GB
+
+Two copies of the A0 top's netlist were seen to fail. In one, the scan enable
+of a report buffer flop (``main_q[0]``) was tied low, and in the other that of
+its clock gate (``u_main_gate.u_icg``). Both chains still trace, and both
+runs failed in 13 s on the simulation alone::
+
+    scan: FAIL chain 16: 978 of 978 bits differ from the pattern after 1712 edges; the pattern never comes out
+
+``tests/test_scan_shift.py`` gained the clock gate's case in a small netlist
+(``tests/cases/scan_bad/chain_clock_gate.v``), and a netlist with a cell that
+has no model, which fails before the simulation. ``make
+test-signoff-scripts`` passed (14 passed in 6 s).
+
+Not run: the flow's netlists with fill and tap cells, which are not in the
+release folder, and ``make signoff-scripts`` as a whole. The old path was not
+run again, so its times are those of the runs above.

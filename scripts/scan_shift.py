@@ -2,11 +2,9 @@
 """Scan shift simulation through every chain of a stitched netlist."""
 
 import argparse
-import os
 import pathlib
 import random
 import re
-import shutil
 import subprocess
 import sys
 import time
@@ -305,33 +303,22 @@ class Design:
         raise NetlistError(f"{name}: gate {instance} on the chain is not enabled by scan_en")
 
 
-def cell_models(libraries, work):
-    """Write the cells' models from their Liberty functions, and the clock gates' own."""
-    path = work / "cells.v"
-    script = f"read_liberty -ignore_miss_func {' '.join(str(lib) for lib in libraries)}; write_verilog -noattr {path}"
-    run = subprocess.run(["yosys", "-q", "-p", script], capture_output=True, text=True)
-    if run.returncode != 0:
-        raise NetlistError(f"cell models: {run.stderr.strip() or run.stdout.strip()}")
+def model_directions(paths):
+    """Pin directions of every module in the cell and memory models."""
     directions = {}
-    cell = None
-    for line in path.read_text().splitlines():
-        if match := re.match(r"\s*module\s+(\S+?)\s*\(", line):
-            cell = directions.setdefault(plain(match.group(1)), {})
-        elif match := re.match(r"\s*(input|output|inout)\s+(\S+);", line):
-            cell[match.group(2)] = match.group(1)
-    return path, directions
-
-
-def clock_gate_model(masters):
-    # The Liberty views give the integrated clock gates no function, so they get this latch model.
-    lines = []
-    for master in sorted(masters):
-        lines += [f"module {master} (input ENA, input SE, input CLK, output GCLK);",
-                  "  reg enable_latched;",
-                  "  always @(CLK or ENA or SE) if (!CLK) enable_latched = ENA | SE;",
-                  "  assign GCLK = CLK & enable_latched;",
-                  "endmodule", ""]
-    return "\n".join(lines)
+    for path in paths:
+        text = pathlib.Path(path).read_text(errors="replace")
+        text = re.sub(r"/\*.*?\*/", " ", text, flags=re.S)
+        text = re.sub(r"//[^\n]*", " ", text)
+        for name, body in re.findall(r"\bmodule\s+(\\?\S+?)\s*[(;#](.*?)\bendmodule\b", text, re.S):
+            pins = directions.setdefault(plain(name), {})
+            for kind, declared in re.findall(r"\b(input|output|inout)\b(.*?)(?=[;)]|\b(?:input|output|inout)\b)",
+                                             body, re.S):
+                for item in declared.split(","):
+                    names = re.findall(r"\\\S+|[A-Za-z_][A-Za-z0-9_$]*", re.sub(r"\[[^]]*\]", " ", item))
+                    if names:
+                        pins[plain(names[-1])] = kind
+    return directions
 
 
 def bench(module, clocks, chains, cycles):
@@ -378,27 +365,25 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--netlist", nargs="+", required=True, help="netlists, blocks first")
     parser.add_argument("--top", required=True)
-    parser.add_argument("--liberty", nargs="+", required=True, help="Liberty files whose functions model the cells")
+    parser.add_argument("--cells", nargs="+", required=True, help="the cells' simulation models")
     parser.add_argument("--models", nargs="*", default=[], help="memory models")
     parser.add_argument("--clocks", nargs="+", required=True, help="clock ports, all pulsed at the shift clock")
-    parser.add_argument("--work", required=True, help="folder for the bench and the build")
+    parser.add_argument("--work", required=True, help="folder for the bench and the simulation's output")
+    parser.add_argument("--simulator", required=True,
+                        help="command that simulates the file list work/files.f with scan_shift_tb as top")
     parser.add_argument("--seed", type=int, default=1)
-    parser.add_argument("--threads", type=int, default=8)
     args = parser.parse_args()
 
     started = time.time()
     work = pathlib.Path(args.work).resolve()
     failures = []
     try:
-        for path in args.netlist + args.liberty + args.models:
+        for path in args.netlist + args.cells + args.models:
             if not pathlib.Path(path).is_file():
                 raise NetlistError(f"missing file {path}")
-        for tool in ("yosys", "verilator"):
-            if shutil.which(tool) is None:
-                raise NetlistError(f"{tool} is not installed")
-        if work.exists():
-            shutil.rmtree(work)
-        work.mkdir(parents=True)
+        work.mkdir(parents=True, exist_ok=True)
+        for name in ("files.f", "extra_cells.v", "pattern.mem", "scan_shift_tb.sv", "scan_out.txt", "simulation.log"):
+            (work / name).unlink(missing_ok=True)
 
         # Read the netlists and the cells' pin directions
         modules = {}
@@ -407,25 +392,18 @@ def main():
             say(f"read {path}")
         if args.top not in modules:
             raise NetlistError(f"no module {args.top} in the netlists")
-        cells_path, directions = cell_models(args.liberty, work)
-        say(f"cell models from {len(args.liberty)} Liberty files, {len(directions)} cells")
+        directions = model_directions(args.cells + args.models)
+        say(f"{len(directions)} cell and memory models in {len(args.cells) + len(args.models)} files")
 
-        # Model the clock gates and the physical cells that no Liberty file holds
+        # Check that every used cell has a model; only unconnected physical cells may lack one
         used = {master for module in modules.values() for master, _, _ in module.instances}
-        gates = {master for master in used if master.startswith("ICG")}
-        extra = clock_gate_model(gates)
-        known = set(directions) | set(modules) | gates
-        model_names = set()
-        for path in args.models:
-            model_names.update(re.findall(r"^\s*module\s+(\w+)", pathlib.Path(path).read_text(), re.M))
-        for master in sorted(used - known - model_names):
+        extra = ""
+        for master in sorted(used - set(directions) - set(modules)):
             connected = any(connections for module in modules.values()
                             for other, _, connections in module.instances if other == master)
             if connected:
                 raise NetlistError(f"no model for {master}")
             extra += f"module {master}; endmodule\n"
-        for master in gates:
-            directions[master] = {"ENA": "input", "SE": "input", "CLK": "input", "GCLK": "output"}
         (work / "extra_cells.v").write_text(extra)
 
         # Trace every chain from its scan output back to its scan input
@@ -477,27 +455,18 @@ def main():
         (work / "scan_shift_tb.sv").write_text(bench(top, args.clocks, chains, cycles))
         say(f"bench shifts {cycles} cycles at {SHIFT_PERIOD_NS} ns with scan_en high")
 
-        command = ["verilator", "--binary", "--timing", "-Wno-fatal", "-Wno-lint", "-Wno-style",
-                   "--x-initial", "unique", "--x-assign", "unique", "--top-module", "scan_shift_tb",
-                   "-Mdir", str(work / "obj"), "-j", str(args.threads), "--build-jobs", str(args.threads),
-                   # The bench runs a few thousand cycles, so a light optimization builds faster overall
-                   "-MAKEFLAGS", "OPT_FAST=-O1 OPT_SLOW=-O0 OPT_GLOBAL=-O1",
-                   str(cells_path), str(work / "extra_cells.v"), *args.models, *args.netlist,
-                   str(work / "scan_shift_tb.sv")]
-        # Keep the caller's link and compile variables out of the generated makefile, which reads LIBS among them
-        environment = {name: value for name, value in os.environ.items()
-                       if name not in {"LIBS", "LDLIBS", "LDFLAGS", "CFLAGS", "CXXFLAGS", "CPPFLAGS"}}
-        say("building the simulation")
-        build = subprocess.run(command, capture_output=True, text=True, env=environment)
-        (work / "build.log").write_text(build.stdout + build.stderr)
-        if build.returncode != 0:
-            raise NetlistError(f"the simulation did not build, see {work / 'build.log'}")
-        say(f"built in {time.time() - started:.0f} s")
-        simulation = subprocess.run([str(work / "obj" / "Vscan_shift_tb"), "+verilator+rand+reset+2",
-                                     f"+verilator+seed+{args.seed}"], cwd=work, capture_output=True, text=True)
+        # Simulate the bench on the netlists, with the cells read as a library
+        sources = [*args.netlist, *args.models, *([work / "extra_cells.v"] if extra else []), work / "scan_shift_tb.sv"]
+        (work / "files.f").write_text("".join(f"{pathlib.Path(path).resolve()}\n" for path in sources) +
+                                      "".join(f"-v {pathlib.Path(path).resolve()}\n" for path in args.cells))
+        say("simulating")
+        simulated = time.time()
+        simulation = subprocess.run(args.simulator, shell=True, cwd=work, capture_output=True, text=True)
         (work / "simulation.log").write_text(simulation.stdout + simulation.stderr)
         if simulation.returncode != 0:
-            raise NetlistError(f"the simulation failed, see {work / 'simulation.log'}")
+            raise NetlistError(f"the simulation failed with exit code {simulation.returncode}, "
+                               f"see {work / 'simulation.log'}")
+        say(f"simulated in {time.time() - simulated:.0f} s")
 
         # Read what came out
         observed = []
@@ -505,10 +474,11 @@ def main():
         if not output.is_file():
             raise NetlistError("the simulation wrote no scan_out.txt")
         for number, line in enumerate(output.read_text().splitlines()):
-            match = re.fullmatch(rf"(\d+) ([01]{{{chains}}})", line)
+            match = re.fullmatch(rf"(\d+) ([01xXzZ]{{{chains}}})", line)
             if not match or int(match.group(1)) != number:
                 raise NetlistError(f"unparsed line {number + 1} of scan_out.txt: {line!r}")
-            observed.append([int(bit) for bit in reversed(match.group(2))])
+            # An unknown bit matches no pattern bit
+            observed.append([int(bit) if bit in "01" else None for bit in reversed(match.group(2))])
         if len(observed) != cycles:
             raise NetlistError(f"{len(observed)} cycles written, {cycles} expected")
 
