@@ -19,9 +19,11 @@ set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $clock_m
 
 # Time the start on its parasitics, each corner from its own extraction
 # The first pass starts from A0 and its sign-off extraction, the second from the first.
-# Read the constraints again, since their loads count only once the parasitics are read.
+# Read the constraints between two reads of the parasitics, since the port budgets follow the registers'
+# mean clock arrival on the wires read, and the loads count only once the parasitics are read again.
 eco_read_corner_spefs [dict create slow $::env(ECO_SPEF_SLOW) fast $::env(ECO_SPEF_FAST)]
 read_sdc $::env(SDC)
+eco_read_corner_spefs [dict create slow $::env(ECO_SPEF_SLOW) fast $::env(ECO_SPEF_FAST)]
 eco_figures ${pass}_before fast slow
 set start_setup [sta::worst_slack -max -corner slow]
 
@@ -184,6 +186,7 @@ if {$pass eq "eco_b0_2"} {
     for {set round 1} {1} {incr round} {
         extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules -allow_connection_faults
         write_spef $::env(OUT)/${pass}_touchup$round.spef
+        eco_read_spef $::env(OUT)/${pass}_touchup$round.spef
         read_sdc $::env(SDC)
         eco_read_spef $::env(OUT)/${pass}_touchup$round.spef
         set over {}
@@ -254,6 +257,14 @@ if {$pass eq "eco_b0_2"} {
             if {$where > 0.0 && ![catch {insert_buffer -buffer_cell BUFx6f_ASAP7_75t_$flavour \
                     -load_pins [lmap load $loads {get_full_name $load}] -buffer_name touchup \
                     -net_name touchup_net} repeater]} {
+                # Take the repeater out of its loads' fence group
+                # insert_buffer puts it there, and the legalizer then held it at the fence's edge, up to
+                # 34 um from its aim in run B10. Its handle is looked up by name for the group calls.
+                set repeater [[ord::get_db_block] findInst [$repeater getName]]
+                set group [$repeater getGroup]
+                if {$group ne "NULL"} {
+                    $group removeInst $repeater
+                }
                 lassign [touchup_clear_point [expr {round($dx + $where * ($cx - $dx))}] \
                     [expr {round($dy + $where * ($cy - $dy))}] $touchup_fences $touchup_clearance] x y
                 $repeater setLocation $x $y
@@ -297,6 +308,22 @@ if {$pass eq "eco_b0_2"} {
 }
 eco_report_changes $masters_before [eco_counted_masters]
 
+# Count touch-up repeaters that drive another
+set repeaters 0
+set stacked 0
+foreach inst [[ord::get_db_block] getInsts] {
+    if {![string match touchup* [$inst getName]]} {
+        continue
+    }
+    incr repeaters
+    foreach iterm [[[$inst findITerm A] getNet] getITerms] {
+        if {[$iterm isOutputSignal] && [string match touchup* [[$iterm getInst] getName]]} {
+            incr stacked
+        }
+    }
+}
+puts "eco: $repeaters touch-up repeaters, $stacked of them driven by another"
+
 # Fill the rows again
 filler_placement $filler_masters
 global_connect
@@ -316,6 +343,7 @@ write_verilog $::env(OUT)/$result.v
 # the router's check above lists them.
 extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules -allow_connection_faults
 write_spef $::env(OUT)/$result.spef
+eco_read_spef $::env(OUT)/$result.spef
 read_sdc $::env(SDC)
 eco_read_spef $::env(OUT)/$result.spef
 report_stage $result

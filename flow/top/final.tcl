@@ -36,6 +36,7 @@ write_spef $::env(OUT)/final.spef
 
 # Read the constraints again on the extracted wires, which move the registers' mean clock arrival
 # Loads that the constraints set count only once the parasitics are read again.
+read_spef $::env(OUT)/final.spef
 read_sdc $::env(SDC)
 read_spef $::env(OUT)/final.spef
 report_clock_latency
