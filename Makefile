@@ -190,7 +190,7 @@ $(TOP)/route.odb: $(TOP)/route.inputs
 # Closing ECO on the routed top: transitions, setup and hold repaired on extracted wires, and the
 # changed nets routed again
 $(TOP)/eco.inputs: FORCE $(TOP)/route.odb
-	$(call content_stamp,$(TOP)/route.odb $(TOP_SDC_FILES) $(wildcard flow/top/settings.tcl flow/top/eco.tcl flow/eco/*.tcl flow/common/*.tcl),$(LIBS_SS) $(LIBS_FF))
+	$(call content_stamp,$(TOP)/route.odb $(TOP_SDC_FILES) $(wildcard flow/top/settings.tcl flow/top/eco.tcl flow/top/clock_balance.tcl flow/eco/*.tcl flow/common/*.tcl),$(LIBS_SS) $(LIBS_FF))
 
 $(TOP)/eco.odb: $(TOP)/eco.inputs
 	$(TOP_ENV) $(TOP_CORNERS) $(call PNR_RUN,flow/top/eco.tcl,$(TOP)/eco)

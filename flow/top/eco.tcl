@@ -13,14 +13,54 @@ set_layer_rc -layer M9 -resistance $m9_resistance
 source $::env(FLOW_DIR)/common/supplies.tcl
 source $::env(FLOW_DIR)/common/reports.tcl
 source $::env(FLOW_DIR)/eco/procs.tcl
+source $::env(FLOW_DIR)/common/clock_tree.tcl
+source $::env(FLOW_DIR)/top/clock_balance.tcl
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $clock_min_routing_layer-$max_routing_layer
 
 # Time the routed top on extracted wires, each corner from the same extraction
+# The constraints are read between two reads of the parasitics, so that the port budgets follow the
+# registers' mean clock arrival on the extracted wires.
 extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules -allow_connection_faults
 write_spef $::env(OUT)/eco_before.spef
+eco_read_spef $::env(OUT)/eco_before.spef
 read_sdc $::env(SDC)
 eco_read_spef $::env(OUT)/eco_before.spef
 report_stage eco_before
+
+# Balance the clock on the extracted wires, in three rounds
+# The tree builder's tree spreads the routed top's registers over about 80 ps, between leaf nets, while
+# its own estimate reads under 30. Each round delays the early leaves into the window below the latest,
+# from a new extraction. The tree is still free in this revision.
+set slice_latencies [dict create $slice_master [list [view_clock_latency $::env(BLOCK_LIBS) clk] \
+    [view_clock_latency $::env(BLOCK_LIBS_FAST) clk]]]
+for {set round 1} {$round <= 3} {incr round} {
+    set before [eco_net_signatures]
+    set masters_round [eco_masters]
+    global_route -start_incremental
+    balance_clock_leaves $core_clock {slow fast} $clock_balance_window $clock_delay_buffers clock_delay \
+        $clock_delay_longest $slice_latencies
+    eco_lock_unchanged $masters_round
+    detailed_placement
+    eco_unlock
+    check_placement
+    eco_destroy_changed_wires $before
+    global_route -end_incremental
+    global_connect
+    for {set call 1} {$call <= 3} {incr call} {
+        detailed_route -output_drc $::env(OUT)/eco.drc.rpt -bottom_routing_layer $min_routing_layer \
+            -top_routing_layer $max_routing_layer -droute_time_limit $route_time_limit -verbose 1
+        if {[eco_count_violations $::env(OUT)/eco.drc.rpt] == 0} {
+            break
+        }
+    }
+    extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules -allow_connection_faults
+    write_spef $::env(OUT)/eco_clock_$round.spef
+    eco_read_spef $::env(OUT)/eco_clock_$round.spef
+    read_sdc $::env(SDC)
+    eco_read_spef $::env(OUT)/eco_clock_$round.spef
+}
+report_clock_latency -include_internal_latency
+report_stage eco_balanced
 
 # Repair transitions, then setup and hold, on the routed wires
 # Margins: slew and load in percent of each limit, setup and hold in ps
@@ -80,18 +120,24 @@ for {set call 1} {$call <= 3} {incr call} {
     }
 }
 
-# Upsize the drivers of nets that the new routes left slow
+# Upsize the drivers of nets that the new routes left slow, and delay the leaves of setup misses
 # Two-drive repair buffers placed before routing can drive nets that the router then makes long:
 # on R39 five such nets read 153 to 170 ps at SS once extracted, and sign-off failed one pin at
-# 150.2 ps. Each driver of a net over the touch-up limit takes the next buffer size up, in place,
-# and only its nets are routed again.
+# 150.2 ps. Each driver of a net over the touch-up limit takes the next buffer size up, in place.
+# The new routes also left setup misses that the repair did not see on its estimates (-17.2 ps on
+# run C14), and a register leaf that captures one takes a delay buffer where the clock window and
+# hold allow. Only the changed nets are routed again.
 set touchup_slew 140
 set touchup_sizes {BUFx2_ASAP7_75t BUFx4_ASAP7_75t BUFx3_ASAP7_75t BUFx4_ASAP7_75t BUFx4_ASAP7_75t BUFx6f_ASAP7_75t
     BUFx5_ASAP7_75t BUFx6f_ASAP7_75t INVx1_ASAP7_75t INVx2_ASAP7_75t INVx2_ASAP7_75t INVx3_ASAP7_75t}
 extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules -allow_connection_faults
 write_spef $::env(OUT)/eco_routed.spef
+eco_read_spef $::env(OUT)/eco_routed.spef
 read_sdc $::env(SDC)
 eco_read_spef $::env(OUT)/eco_routed.spef
+set before [eco_net_signatures]
+set masters_touchup [eco_masters]
+global_route -start_incremental
 set upsized {}
 foreach net [get_nets *] {
     set pins [get_pins -quiet -of_objects $net]
@@ -116,10 +162,13 @@ foreach net [get_nets *] {
         }
     }
 }
-if {[llength $upsized] > 0} {
-    set before [eco_net_signatures]
-    set masters_touchup [eco_masters]
-    global_route -start_incremental
+# Repair setup and hold again on the routed wires, then lend skew to what is left
+# One buffer adds up to 13 ps at SS and 8 ps at FF ahead of a leaf driver.
+repair_timing -setup -setup_margin $eco_setup_margin
+repair_timing -hold -hold_margin $eco_hold_margin -hold_missed_only
+set lent [lend_clock_skew $core_clock {slow fast} BUFx6f_ASAP7_75t_SL {13.0 8.0} [expr {$eco_hold_margin + 3.0}] \
+    clock_delay $slice_latencies]
+if {[eco_masters] ne $masters_touchup} {
     eco_lock_unchanged $masters_touchup
     foreach inst $upsized {
         $inst setPlacementStatus PLACED
@@ -140,7 +189,10 @@ if {[llength $upsized] > 0} {
     global_connect
     detailed_route -output_drc $::env(OUT)/eco.drc.rpt -bottom_routing_layer $min_routing_layer \
         -top_routing_layer $max_routing_layer -droute_time_limit $route_time_limit -verbose 1
-    puts "eco: [llength $upsized] drivers upsized, route left [eco_count_violations $::env(OUT)/eco.drc.rpt] violations"
+    puts "eco: [llength $upsized] drivers upsized, [llength $lent] leaves delayed, touch-up route left\
+        [eco_count_violations $::env(OUT)/eco.drc.rpt] violations"
+} else {
+    global_route -end_incremental
 }
 
 eco_report_changes $masters_before

@@ -112,6 +112,24 @@ set clock_max_sink_slew 50
 set clock_cluster_diameter 40
 set clock_buffer_distance 60
 
+# Clock balancing in the closing ECO
+# The routed top's registers spread over 80 ps at SS under the tree builder's tree, all of it between
+# leaf nets, so delay buffers go ahead of the leaf drivers until every leaf sits in the
+# window below the latest, at SS and at FF. Far leaves are late by their wires, which are as slow at
+# FF as at SS, while a cell's delay at FF is 0.5 to 0.64 of its delay at SS, so the window cannot be
+# much narrower. Each buffer's delay ahead of a leaf driver, per corner in ps, was read on T5's
+# sign-off extraction; a clock gate's larger pin adds up to 40% to it.
+set clock_balance_window 18
+set clock_delay_buffers {
+    BUFx6f_ASAP7_75t_SL {12.0 7.6}
+    BUFx2_ASAP7_75t_SL {14.0 8.5}
+    BUFx2_ASAP7_75t_L {17.3 9.6}
+    BUFx4_ASAP7_75t_SL {20.2 13.0}
+    BUFx2_ASAP7_75t_R {23.6 11.8}
+    BUFx4_ASAP7_75t_R {31.5 16.5}
+}
+set clock_delay_longest 5
+
 # Repair after the tree
 # The hold margin covers the next revision's 10 ps hold uncertainty.
 set cts_setup_margin 10
