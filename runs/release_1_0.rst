@@ -127,14 +127,16 @@ B10's (setup +3.4 ps, hold +5.0 ps, three pins at 110.4, 115.6 and 117.9 ps
 on the flow's extraction, 900 instances changed). The DEFs of R42 and B10
 were not kept, so the layouts were not compared file by file.
 
-During T6, at 14:09, the machine's out-of-memory killer stopped one of the
-sign-off command's Yosys processes (29 GB resident) in its mutants check;
-no other run of the project was going at that moment (the kernel log gives
-the time, and the trial B13 started 18 s later). The check still
-reported ``26 of 30 caught (0 others proved equivalent)``, as in T5. A lost
-process of that kind can only leave a survivor unproved, not catch a mutant,
-but the run was not repeated, so this reading was not confirmed. No other
-run of this record met the limit.
+The machine's out-of-memory killer stopped three of the sign-off command's
+Yosys processes in the top's mutant checks, as the kernel log read later
+shows: one in T5 at 12:19 (18.6 GB resident, beside a second Yosys process of
+17.8 GB) and two in T6, at 14:00 (15.3 GB, beside one of 14.7 GB) and at
+14:09 (29.2 GB). No other run of the project was going at those moments.
+Both checks still reported ``26 of 30 caught (0 others proved equivalent)``.
+A lost process of that kind can only leave a survivor unproved, not catch a
+mutant, but neither run was repeated, so this reading was not confirmed. An
+earlier version of this record named only the kill at 14:09. The cause is
+described in record *Release 1.1*.
 
 Project checks
 --------------
