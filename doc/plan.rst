@@ -409,12 +409,19 @@ and each 128x64 macro 1.5 mW, so a slice's macros draw 18 mW and the block's
 Clock plan
 ----------
 
-``clk`` enters at the middle of the north edge. The top builds a balanced
-trunk along the north band, with branches to each slice's clock pin at the
-middle of its north edge and to the band registers, and over the slices on M7
-to the south band. The top balances each slice pin against the slice's own
-insertion delay from its timing views. ``clk_cfg`` has a small tree of its own
-at the east end.
+``clk`` enters at the middle of the north edge. The tree builder builds the
+top's tree from the placement, with each slice's clock pin a sink that the
+slice's timing views give an insertion delay, and the trees behind the clock
+gates. On the routed top that tree spreads the registers over about 80 ps,
+between leaf nets, because the routed wires move the far leaves unevenly and
+the dropped counters' gates drive deep subtrees up the middle channel. The
+closing ECO therefore balances the tree on the extracted wires. It puts delay
+buffers ahead of each early leaf driver, and ahead of each slice's clock pin
+timed with the slice's latest internal latency, until every leaf lies within
+18 ps below the latest at SS and at FF. The window cannot be much narrower,
+because the late leaves are late by their wires, which are as slow at FF as
+at SS, while a buffer's delay at FF is about 0.55 of its delay at SS.
+``clk_cfg`` has a small tree of its own at the east end.
 
 The macros' clock pins are clocked early instead of being balanced with the
 flops. The write register beside a macro pin has about 45 ps of

@@ -272,3 +272,133 @@ at SS and 9.4 ps at FF in both revisions, the top 79.5 ps at SS and 61.9 ps
 at FF in A0 and 84.6 ps and 63.0 ps in B0, whose tree is A0's (T6's frozen
 check) with new neighbours along its wires. No further attempt at the top's
 tree was made in that session, so the item stays open.
+
+Release 1.1: balancing on the routed top
+----------------------------------------
+
+The cause was measured on release 1.0's top (R44) with T5's sign-off
+extraction, by ``scripts/clock_arrivals.tcl`` and ``scripts/clock_groups.py``
+without the on-chip variation derate. Every one of the 894 leaf nets clocks
+its registers within 4.6 ps of each other, so the whole 79.5 ps lies between
+leaves. The tree is 20 to 24 cells deep. Two things set it. First, the bands
+sit apart: the north band's registers arrive at a median of 573 to 578 ps at
+SS and the aggregate meters in the south band at 595 to 608 ps, about 20 ps
+later. The tree builder's own estimate put both near 589 ps, and the routed
+wires move the far leaves by 10 to 30 ps unevenly along the strip. Second,
+the tails are gated subtrees. Each counters gate of meters 12 to 23 drives
+72 registers up the middle channel through a subtree of its own, six cells
+deep from a BUFx16f behind an ICGx3, and its leaves reach 637 to 639 ps. The
+main gate of report hop 2 and the gates of south taps 5 to 7 give the other
+tails (628 to 632 ps)::
+
+    T5, SS, ps                 pins    min  median    max
+    slice clock pins              8  328.3   336.7  344.6
+    u_north_spine               884  561.1   573.3  582.7
+    u_control_spine             620  559.8   575.4  582.9
+    u_cmd_engine                593  568.0   576.1  585.6
+    g_report                   1233  568.8   580.7  632.0
+    u_agg_bank                  480  584.8   593.5  617.7
+    meter tokens                576  575.0   595.8  606.9
+    meter bytes                 960  575.4   595.8  637.0
+    meter packets               768  575.5   599.2  639.3
+    894 leaves, means 560.4 to 638.6 ps, largest spread inside a leaf 4.6 ps
+
+The same table at FF spans 339.6 to 401.2 ps. The early leaves lie near the
+root and the late ones at the ends of long wires, and a wire is nearly as slow
+at FF as at SS. Between the earliest and the latest leaf, the difference at FF
+is 0.85 times that at SS, while a buffer's delay at FF is 0.50 to 0.64 of its
+delay at SS.
+
+The closing ECO now balances the tree where the tree builder cannot see it,
+on the routed and extracted top (``flow/top/clock_balance.tcl``, called from
+``flow/top/eco.tcl``). Each round reads a new extraction. In it, every early
+leaf gets a chain of delay buffers ahead of its driver's clock input, so that
+the leaf's own routed net keeps its wires and parasitics. The chain is chosen
+from six buffers whose delays ahead of a leaf driver were read at both
+corners on T5's extraction, and is chosen again from what it really gained.
+The aim is a window of 18 ps below the latest leaf at SS and at FF. Each
+slice's clock pin is a leaf too, timed with the latest internal latency from
+the slice's view (239.7 ps at SS and 149.7 ps at FF), so that the slices'
+registers move with the top's. Three rounds are run. After the final routing,
+setup and hold are repaired again on the extraction. A leaf that captures a
+setup miss may then take one buffer more where the window and its registers'
+hold allow.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - What changed
+     - Skew SS / FF (ps)
+     - Insertion SS (ps)
+     - Setup / hold, final (ps)
+     - Delay buffers
+   * - T5
+     - release 1.0 (sign-off extraction)
+     - 79.5 / 61.9
+     - 587.2
+     - +0.9 / +3.2 (sign-off)
+     - 0
+   * - C9
+     - leaves only, slices left as they were
+     - 28.5 / 30.1
+     - 645.0
+     - -8.4 / +3.8
+     - 2,290
+   * - C10
+     - slices as leaves, a first pass at the tree's estimate
+     - 27.8 / 23.9
+     - 646.0
+     - -26.6 / +6.1
+     - 2,131
+   * - C11
+     - delay shared ahead of tree cells first, then leaves
+     - 32.0 / 31.5
+     - 625.6
+     - -12.2 / +7.4
+     - 978
+   * - C14
+     - three leaf rounds on the routed top only
+     - 20.2 / 21.8
+     - 626.7
+     - -17.2 / +6.3
+     - 1,914
+   * - C17
+     - C14, with repair again after the final routing
+     - 21.6 / 22.1
+     - 626.6
+     - -2.4 / +6.3
+     - 1,914
+
+Figures are the flow's own extraction unless a row says otherwise. C9 to C11
+ran the tree and the rest of the flow from R44's placement, and C14 and C17
+the closing ECO and the final stage from R44's routed database, all on eight
+threads. In C9 the slices stayed where the tree builder had put them. Their
+registers then arrived about 80 ps before the top's, and the ECO added 1,115
+hold buffers for it. C10 timed the slices with their views and added 174. The
+tree's estimate showed no spread worth a chain, so the first pass in C10 did
+little. Sharing delay ahead of tree cells (C11, C12) kept more setup margin,
+but the chains that the later rounds chose below it did not settle. C12 ended
+at 34.2 and 33.3 ps, and C13, with a 16 ps window, had 500 leaves left outside
+it in every round and was stopped. In C14 the rounds settled, with 8 to 11
+leaves left up to 3 ps outside the window. Its one setup miss, a 370 um hop of
+the result chain, came from routing after the repair, so C17 repairs again on
+the routed extraction.
+
+The sign-off command's timing group ran on C10 and C11 as T7 and T8. Setup
+read -21.5 ps and -8.9 ps, which is 5.1 ps and 3.3 ps better than the flow's
+figures, and hold passed. Both runs also failed on the delay buffers' output
+nets, which read with no or partial parasitics (2,015 nets and 889 nets).
+Each such net carried the name of its buffer, and a Verilog module keeps nets
+and instances in one scope. The nets now take their own names (``_net``
+after the buffer's name).
+
+The balance has costs. The mean insertion delay rises from 587 to about
+627 ps at SS, and the added delay sits in the uncommon part of every path
+between leaves. The on-chip variation derate therefore takes more from such paths,
+by an estimate of 5% of about 40 ps on each side, and the repair after
+routing wins that back. C17 adds 1,914 delay buffers of BUFx2 to BUFx6f with
+197 um2 of area, 2.8% of the top's cell area. The window
+cannot be much narrower than 18 ps while the late leaves are late by their
+wires. The tree builder's tree itself, its depth and its gated subtrees are
+unchanged. The trunk of the plan was not tried again on the fenced top.

@@ -794,6 +794,127 @@ it in this folder.
      - 0
      - -
      - Revision B0 ECO
+   * - C9
+     - top
+     - R44 and edits
+     - final, leaf balance without slices
+     - -8.4
+     - -0.015
+     - +3.8
+     - -
+     - 0
+     - -
+     - Clock trees of the slice and the top
+   * - C10
+     - top
+     - R44 and edits
+     - final, slices as leaves
+     - -26.6
+     - -0.286
+     - +6.1
+     - -
+     - 0
+     - -
+     - Clock trees of the slice and the top
+   * - T7
+     - top
+     - C10
+     - sign-off, timing group only
+     - -21.5
+     - -0.061
+     - pass
+     - -
+     - -
+     - -
+     - Clock trees of the slice and the top
+   * - C11
+     - top
+     - R44 and edits
+     - final, shared delay first
+     - -12.2
+     - -0.028
+     - +7.4
+     - -
+     - 0
+     - -
+     - Clock trees of the slice and the top
+   * - T8
+     - top
+     - C11
+     - sign-off, timing group only
+     - -8.9
+     - -0.009
+     - pass
+     - -
+     - -
+     - -
+     - Clock trees of the slice and the top
+   * - C12
+     - top
+     - R44 and edits
+     - final, shared delay, best chains kept
+     - -11.0
+     - -0.029
+     - +5.5
+     - -
+     - 0
+     - -
+     - Clock trees of the slice and the top
+   * - C13
+     - top
+     - R44 and edits
+     - stopped in the closing ECO (16 ps window)
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - Clock trees of the slice and the top
+   * - C14
+     - top
+     - R44 and edits
+     - final, three leaf rounds
+     - -17.2
+     - -0.017
+     - +6.3
+     - -
+     - 0
+     - -
+     - Clock trees of the slice and the top
+   * - B14
+     - top B0
+     - C14 and edits
+     - trial B0 ECO, flow timing only
+     - -9.0
+     - -0.022
+     - +5.0
+     - -
+     - 0
+     - -
+     - Clock trees of the slice and the top
+   * - C17
+     - top
+     - R44 and edits
+     - final, repair again after routing
+     - -2.4
+     - -0.002
+     - +6.3
+     - -
+     - 0
+     - -
+     - Clock trees of the slice and the top
+   * - C18
+     - top
+     - R44 and 1a62622
+     - final, C17 with named delay nets
+     - -2.4
+     - -0.002
+     - +6.3
+     - -
+     - 0
+     - -
+     - Clock trees of the slice and the top
 
 In R5 to R14 the worst setup figure includes the scan output ports and
 scan_en, which the functional constraints timed as ordinary ports until commits
@@ -830,3 +951,11 @@ checkout of commit dbf64e5 (record *Release 1.0*); S6, T5, S7 and T6 wrote
 ECO, with B0's 10 ps hold uncertainty; S7 and T6 the sign-off command's.
 B13 ran ``flow/top/eco_b0.tcl`` with the patch
 ``runs/b13_touchup_group.patch``, which release 1.0 does not carry.
+C9 to C18 are the top's trials of clock balancing in the closing ECO on
+eight threads: C9 to C13 from R44's placement or route with edits of the
+scripts that later commits replace, C14 to C18 from R44's routed database.
+Their figures are the flow's final timing on its own extraction, and their
+clock skew is in the record. T7 and T8 ran the sign-off command's timing
+group alone on C10 and C11 and failed it (setup, and the delay buffers'
+output nets, named like the buffers, see the record). B14 ran revision B0's ECO on C14 with
+the flow's extraction in place of sign-off's.
