@@ -201,9 +201,10 @@ if {$pass eq "eco_b0_2"} {
             }
         }
         set hold_ends [eco_hold_ends fast slow $eco_hold_margin]
+        set setup_worst [sta::worst_slack -max -corner slow]
         puts "eco: touch-up round $round, [llength $over] nets with a pin over $touchup_slew ps,\
-            [llength $hold_ends] endpoints under $eco_hold_margin ps of hold slack"
-        if {[llength $over] == 0 && [llength $hold_ends] == 0} {
+            [llength $hold_ends] endpoints under $eco_hold_margin ps of hold slack, setup [format %.1f $setup_worst] ps"
+        if {[llength $over] == 0 && [llength $hold_ends] == 0 && $setup_worst >= $eco_setup_margin} {
             break
         }
         if {$round > $touchup_rounds} {
@@ -290,6 +291,11 @@ if {$pass eq "eco_b0_2"} {
         # the passes do, off the setup-critical segments
         set actions [eco_mend_tight_hold fast slow $eco_hold_buffer $eco_hold_margin $eco_segment_room $eco_setup_margin]
         eco_report_tight_ends ${pass}_touchup$round $hold_ends $touch_masters $actions fast slow $eco_tight_setup
+        # Restore setup that the new routes took under zero, by resizing and buffering only
+        # On a B0 trial of the balanced top the final routes took the worst end from +1.8 ps to -13.2 ps.
+        if {[sta::worst_slack -max -corner slow] < $eco_setup_margin} {
+            repair_timing -setup -setup_margin $eco_setup_margin -sequence {size buffer} -skip_last_gasp
+        }
         eco_lock_unchanged $touch_masters
         foreach inst $moved {
             $inst setPlacementStatus PLACED
