@@ -393,6 +393,26 @@ Each such net carried the name of its buffer, and a Verilog module keeps nets
 and instances in one scope. The nets now take their own names (``_net``
 after the buffer's name).
 
+C18 is C17 with the nets named apart. The sign-off command's timing group
+passed on it as T9 (42 of 42 slack items, setup +2.3 ps at SS, hold +4.2 ps
+at FF, and every net with its parasitics). On T9's extraction the project's
+measurement reads a skew of 21.2 ps at SS and 22.7 ps at FF, with a mean
+insertion delay of 632.6 ps at SS and 387.7 ps at FF, and the slices' clock
+pins at 382.8 to 387.2 ps at SS::
+
+    C18 on T9's extraction
+    measure: top   clk_SS_insertion_mean_ps              632.6 ps   no target          info
+    measure: top   clk_SS_skew_ps                         21.2 ps   <= 25              pass
+    measure: top   clk_FF_insertion_mean_ps              387.7 ps   no target          info
+    measure: top   clk_FF_skew_ps                         22.7 ps   <= 25              pass
+
+Revision B0's ECO ran on C14 and C18 with the flow's extraction (B14, B15).
+It changed 2.14% and 2.21% of the top's instances, left no touch-up repeater
+driven by another (0 of 108 and 0 of 156), and left hold at +5.0 ps with B0's
+10 ps uncertainty. On B15 the final routes took setup from +1.8 ps after the
+repair to -13.2 ps, so the touch-up rounds of B0's second pass now repair
+setup as well.
+
 The balance has costs. The mean insertion delay rises from 587 to about
 627 ps at SS, and the added delay sits in the uncommon part of every path
 between leaves. The on-chip variation derate therefore takes more from such paths,
