@@ -278,7 +278,13 @@ the SPEF again.
 Change for the flow
 -------------------
 
-The changes below are proposed. None of them was applied.
+The changes below were proposed with this record. Item 2 was applied to the
+top's scripts (commit d8742e3) and is part of release 1.1. Item 1 was not:
+the router's extractor was not seen to fail, only to read about 8% more
+capacitance than the open extractor that the sign-off command runs, which
+leaves the flow's figures on the safe side for setup and transitions. The
+remaining offset is therefore kept. The flow reads hold up to 4.7 ps higher
+than sign-off, so the hold margins of item 3 stay as they are.
 
 1. Take the final and ECO parasitics from OpenROAD's extractor, as sign-off
    does. Add ``flow/common/extract.tcl``, run by
