@@ -246,6 +246,34 @@ must therefore balance the block's insertion delay, which its timing views
 give, against the registers of the neighbour on the other side. Every
 functional budget holds in both modes and both revisions.
 
+The block's clock latency from ``clk`` is given below, from the release 1.1
+top (run T10's extraction, without the on-chip variation derate). Revision B0
+keeps A0's clock tree. The slices' own registers are clocked through the
+slices' clock pins and sit a little before the top's.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 52 24 24
+
+   * - Clock arrival from ``clk``
+     - SS
+     - FF
+   * - Top registers, mean
+     - 632.6 ps
+     - 387.7 ps
+   * - Top registers, earliest to latest
+     - 621.2 to 642.4 ps
+     - 379.9 to 402.6 ps
+   * - Slices' clock pins
+     - 382.8 to 387.2 ps
+     - 232.2 to 237.5 ps
+   * - Slices' registers
+     - 607.1 to 626.3 ps
+     - 371.6 to 386.4 ps
+   * - ``clk_cfg`` registers, mean
+     - 220.4 ps
+     - 132.5 ps
+
 .. list-table::
    :header-rows: 1
    :widths: 32 14 18 36
