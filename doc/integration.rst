@@ -247,9 +247,13 @@ give, against the registers of the neighbour on the other side. Every
 functional budget holds in both modes and both revisions.
 
 The block's clock latency from ``clk`` is given below, from the release 1.1
-top (run T10's extraction, without the on-chip variation derate). Revision B0
-keeps A0's clock tree. The slices' own registers are clocked through the
-slices' clock pins and sit a little before the top's.
+top (run T12's extraction, without the on-chip variation derate). Revision B0
+keeps A0's clock tree, and its routes move the arrivals by a few
+picoseconds: on run T13's extraction the top's registers arrive at a mean of
+635.7 ps at SS (622.7 to 651.1 ps) and 390.1 ps at FF (379.4 to 409.4 ps),
+and the slices' clock pins at 382.3 to 386.7 ps and 232.2 to 238.0 ps. The
+slices' own registers are clocked through the slices' clock pins and sit a
+little before the top's.
 
 .. list-table::
    :header-rows: 1

@@ -450,14 +450,150 @@ with the new extraction of the clock wires' neighbours.
 The earlier runs B1 and B2 ran the same checks with the sign-off extraction
 of both; their figures stand in the run table.
 
+Release 1.1: B19 and B20
+------------------------
+
+Release 1.1 (record *Release 1.1*, commit 181d2c8) made B0 again from its
+own A0 layouts, whose top clock is now balanced in the closing ECO, and the
+sign-off extractions of S13 and T12. Two changes of ``flow/top/eco_b0.tcl``
+came with it. The touch-up's repeaters leave their loads' fence groups, as in
+trial B13, and the stage counts the touch-up repeaters that another drives.
+Each touch-up round of the second pass also repairs setup, by resizing and
+buffering, while the worst end is under the margin: on the trial B15 the
+final routes had taken it from +1.8 ps to -13.2 ps. In B20 the second pass
+ran six touch-up rounds, the last with no pin over 100 ps, no end under 5 ps
+of hold slack and setup at +6.4 ps::
+
+    eco: touch-up round 6, 0 nets with a pin over 100 ps, 0 endpoints under 5 ps of hold slack, setup 6.4 ps
+    eco: 278 touch-up repeaters, 0 of them driven by another
+
+No net carries stacked touch-up repeaters. No hold fix of B19 or B20 met an
+endpoint under 20 ps of setup slack.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Slice B0 (B19, S14)
+     - Top B0 (B20, T13)
+   * - hold WNS at FF, 10 ps uncertainty (ps)
+     - +6.5
+     - +1.6
+   * - worst data transition at SS (ps, at most 110)
+     - 92.9
+     - 99.0
+   * - setup WNS at SS (ps)
+     - +33.9
+     - +5.3
+   * - instances changed against A0
+     - 5, 0.02% of 27,277
+     - 1,132, 2.28% of 49,551
+   * - flow's final figures, setup / hold (ps)
+     - +24.4 / +7.3
+     - +6.4 / +5.0
+
+The flow's figures are the second passes' final reports on their own
+extraction; the others are the sign-off command's and ``scripts/eco_count.py``'s.
+
+B0's own checks (``make signoff-scripts-b0`` in the release run, on the
+sign-off extractions of S14 and T13) pass but for the top's clock skew.
+Flat timing passes in both modes: the functional mode's worst setup is
++13.0 ps at SS and its worst hold +1.6 ps at FF at the top, and +30.4 ps and
++6.5 ps in the slice. The four-state reset simulation passes on B0's
+netlists of both levels (every control output known from reset to cycle
+374), and the scan shift passes through every chain of both levels' B0
+netlists, 2 in the slice and 22 in the top. SLVT is 4.00% and 19.49% of the
+cells, and hold buffers 1.26% and 3.61% of cell area. The slice's clock skew
+is 14.0 ps at SS and 9.4 ps at FF, as in A0. The top's is not met::
+
+    measure: top   clk_SS_insertion_mean_ps              635.7 ps   no target          info
+    measure: top   clk_SS_skew_ps                         28.4 ps   <= 25              FAIL
+    measure: top   clk_FF_insertion_mean_ps              390.1 ps   no target          info
+    measure: top   clk_FF_skew_ps                         30.0 ps   <= 25              FAIL
+
+so ``make signoff`` ends with an error, and the item stands in
+``signoff/pending``.
+
+The top's clock skew in B0: B21 to B23
+--------------------------------------
+
+B0 keeps A0's tree: its cells, places and sinks are frozen, and the ECO marks
+the clock nets dont_touch. On A0 (T12) the skew is 21.2 ps at SS and 22.7 ps
+at FF; on B20 (T13) it is 28.4 and 30.0 ps. The arrivals of every top
+register, from ``scripts/clock_arrivals.tcl`` on each run's sign-off
+extraction without the on-chip variation derate, show where it moved. The
+latest registers are the meter counters behind the counters gates of meters
+12 to 23, up the middle channel: meter 20's arrive at 651.1 ps against
+642.4 ps in A0, while the third north-spine tap's registers arrive up to
+2.6 ps earlier than in A0. Along one of meter 20's paths most stages are up
+to 1.3 ps slower. The
+sign-off extraction puts 4.5% more capacitance on the clock nets in B0
+(6,373 against 6,100 fF): 10.8% more on the gated subtrees' leaf nets, 6.6%
+on the main tree's leaf nets and 0.3 to 0.5% on the trunks, while the signal
+nets carry 3% less.
+
+Two causes add up. The second pass's changed nets left 1,932 to 1,023
+violations after three router calls, so every signal net was routed again,
+with new neighbours along every clock wire. And dont_touch keeps a net's
+cells but not its wires: already in the first pass, whose routes closed in
+one call, the router redrew clock wires next to the changed nets (meter 20's
+counters trunk net ``clknet_2_1_0__09935_`` went from 4.9 to 6.4 fF on the
+flow's extraction), and the flow's extraction read 26.2 ps of skew after the
+first pass as after the second, against A0's 21.6 ps.
+
+Three trials ran the second pass again (the first too for B23) from the
+release's databases, and were judged on the flow's extraction with
+``scripts/clock_arrivals.tcl``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Trial
+     - Change in ``flow/top/eco_b0.tcl``
+     - Skew at SS
+     - ECO's own figures
+   * - B21
+     - route again only the signal nets that the router's violations name,
+       up to three rounds after each routing, before any reroute of every
+       net (``runs/b21_named_reroute.patch``)
+     - 64.1 ps on the flow's extraction, 59.4 ps on sign-off's
+     - touch-up left after five rounds: 3.23% of the instances changed,
+       setup -1.3 ps, hold +1.4 ps, 21 data pins over the transition
+       limit. A first version, with the rounds only before the touch-up,
+       left 1,549 violations after it
+   * - B22
+     - B21's patch with no such rounds: only the reroute of every signal net
+       takes A0's global-route layer adjustments
+     - 26.2 ps, as B20
+     - equal to B20
+   * - B23
+     - the clock nets' wires marked fixed while the ECO routes, and their
+       lengths compared after it (``runs/b23_fixed_clock_wires.patch``)
+     - 41.2 ps after the first pass, 73.1 ps after the second, on the
+       flow's extraction
+     - 0 of 3,769 clock wires changed; 2.43% of the instances changed,
+       setup +0.8 ps, hold +5.0 ps
+
+Rerouting a few hundred nets at a time around A0's wires gave detours along
+the clock wires, and fixed clock wires kept their shapes but gained far more
+capacitance from the signals routed beside them (meter 20's counters net
+``clknet_5_2__f__09935_`` 7 fF more after the first pass); why the router
+packs signals that closely against fixed wires was not traced. None was
+adopted, and B20 stays the release's B0 top. What limits the figure is that
+B0 may not touch the tree, so the skew of B0 is A0's plus what the ECO's
+routes add: the 3.8 ps that A0 leaves below 25 ps at SS were not enough. A
+tighter balancing window in A0's closing ECO, or an ECO route that keeps
+signal wires a track away from the clock's leaf nets, are the next
+attempts; neither was run.
+
 What was not run
 ----------------
 
-- The four-state reset run and the scan flush on B0's netlists, since B0
-  keeps A0's logic, chains and clock tree (frozen checks of S7 and T6); both
-  pass on A0.
-- ``signoff run --release`` on the B0 top, which the open clock-skew item
-  rules out (record *Release 1.0*).
-- A sign-off run of trial B13.
-- B3 and B4, and B5 to B10, had no whole sign-off run; B11 and B12 are their
-  successors on the release's layouts.
+- In release 1.0, the four-state reset run and the scan flush on B0's
+  netlists. From release 1.1 on, both run on B0's netlists in
+  ``make signoff-scripts-b0``.
+- A sign-off run of trial B13; its change is part of B20.
+- B3 and B4, and B5 to B10, had no whole sign-off run; B11 and B12, and then
+  B19 and B20, are their successors on the releases' layouts.
+- Sign-off runs of the trials B21 to B23. B21's sign-off extraction was
+  made (``signoff run --only parasitics``) and the run stopped after it.

@@ -412,6 +412,11 @@ driven by another (0 of 108 and 0 of 156), and left hold at +5.0 ps with B0's
 10 ps uncertainty. On B15 the final routes took setup from +1.8 ps after the
 repair to -13.2 ps, so the touch-up rounds of B0's second pass now repair
 setup as well.
+The skew of B0 was not measured on these trials. In the release run, B0's
+top (B20, T13's extraction) reads 28.4 ps at SS and 30.0 ps at FF on A0's
+frozen tree, since the ECO's routes add capacitance to the leaf nets; that
+item is open (record *Revision B0 ECO*, section *The top's clock skew in
+B0*).
 
 The balance has costs. The mean insertion delay rises from 587 to about
 627 ps at SS, and the added delay sits in the uncommon part of every path
