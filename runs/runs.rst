@@ -698,7 +698,7 @@ it in this folder.
    * - R43
      - slice
      - dbf64e5
-     - final (release run)
+     - final (first release run, cut off)
      - +24.4
      - 0
      - +6.4
@@ -709,7 +709,7 @@ it in this folder.
    * - R44
      - top
      - dbf64e5
-     - final (release run)
+     - final (first release run, cut off)
      - -2.3
      - -0.005
      - +5.3
@@ -915,6 +915,248 @@ it in this folder.
      - 0
      - -
      - Clock trees of the slice and the top
+   * - B16
+     - top B0
+     - C18 and c906c77
+     - trial second pass with setup repair, stopped in round 4
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - Clock trees of the slice and the top
+   * - R45
+     - slice
+     - 4d545db
+     - final (first release run, cut off)
+     - +24.4
+     - 0
+     - +6.4
+     - 2
+     - 0
+     - 3,948
+     - Release 1.1
+   * - R46
+     - top
+     - 4d545db
+     - final (first release run, cut off)
+     - -2.4
+     - -0.002
+     - +6.3
+     - 3
+     - 0
+     - 7,251
+     - Release 1.1
+   * - S11
+     - slice
+     - 4d545db
+     - sign-off of R45, SIGNOFF PASS (first release run)
+     - +33.9
+     - 0
+     - +5.0
+     - -
+     - 0
+     - -
+     - Release 1.1
+   * - T10
+     - top
+     - 4d545db
+     - sign-off of R46, SIGNOFF PASS (first release run)
+     - +2.3
+     - 0
+     - +4.2
+     - -
+     - 0
+     - -
+     - Release 1.1
+   * - B17
+     - slice B0
+     - 4d545db
+     - B0 ECO on R45 (first release run, cut off)
+     - +24.4
+     - 0
+     - +7.3
+     - -
+     - 0
+     - 3,948
+     - Revision B0 ECO
+   * - B18
+     - top B0
+     - 4d545db
+     - B0 ECO on R46 (first release run, cut off)
+     - +6.4
+     - 0
+     - +5.0
+     - -
+     - 0
+     - 7,344
+     - Revision B0 ECO
+   * - S12
+     - slice B0
+     - 4d545db
+     - sign-off of B17, cut off by the machine's shutdown
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - Release 1.1
+   * - R47
+     - slice
+     - 181d2c8
+     - final (release run)
+     - +24.4
+     - 0
+     - +6.4
+     - 2
+     - 0
+     - 3,948
+     - Release 1.1
+   * - R48
+     - top
+     - 181d2c8
+     - final (release run)
+     - -2.4
+     - -0.002
+     - +6.3
+     - 3
+     - 0
+     - 7,251
+     - Release 1.1
+   * - S13
+     - slice
+     - 181d2c8
+     - sign-off of R47, SIGNOFF PASS
+     - +33.9
+     - 0
+     - +5.0
+     - -
+     - 0
+     - -
+     - Release 1.1
+   * - T12
+     - top
+     - 181d2c8
+     - sign-off of R48, SIGNOFF PASS
+     - +2.3
+     - 0
+     - +4.2
+     - -
+     - 0
+     - -
+     - Release 1.1
+   * - B19
+     - slice B0
+     - 181d2c8
+     - B0 ECO on R47 (release run)
+     - +24.4
+     - 0
+     - +7.3
+     - -
+     - 0
+     - 3,948
+     - Revision B0 ECO
+   * - B20
+     - top B0
+     - 181d2c8
+     - B0 ECO on R48 (release run)
+     - +6.4
+     - 0
+     - +5.0
+     - -
+     - 0
+     - 7,344
+     - Revision B0 ECO
+   * - S14
+     - slice B0
+     - 181d2c8
+     - sign-off of B19, SIGNOFF PASS
+     - +33.9
+     - 0
+     - +6.5
+     - -
+     - 0
+     - -
+     - Release 1.1
+   * - T13
+     - top B0
+     - 181d2c8
+     - sign-off of B20, SIGNOFF PASS
+     - +5.3
+     - 0
+     - +1.6
+     - -
+     - 0
+     - -
+     - Release 1.1
+   * - S15
+     - slice
+     - 181d2c8
+     - ``--release`` on S13's build, SIGNOFF PASS
+     - +33.9
+     - 0
+     - +5.0
+     - -
+     - 0
+     - -
+     - Release 1.1
+   * - S16
+     - slice B0
+     - 181d2c8
+     - ``--release`` on S14's build, SIGNOFF PASS
+     - +33.9
+     - 0
+     - +6.5
+     - -
+     - 0
+     - -
+     - Release 1.1
+   * - T14
+     - top
+     - 181d2c8
+     - ``--release`` on T12's build, SIGNOFF PASS
+     - +2.3
+     - 0
+     - +4.2
+     - -
+     - 0
+     - -
+     - Release 1.1
+   * - B21
+     - top B0
+     - 181d2c8 and edits
+     - trial second pass, named nets rerouted
+     - -1.3
+     - -0.003
+     - +1.4
+     - -
+     - 0
+     - -
+     - Revision B0 ECO
+   * - B22
+     - top B0
+     - 181d2c8 and edits
+     - trial second pass, layer adjustments
+     - +6.4
+     - 0
+     - +5.0
+     - -
+     - 0
+     - 7,344
+     - Revision B0 ECO
+   * - B23
+     - top B0
+     - 181d2c8 and edits
+     - trial both passes, clock wires fixed
+     - +0.8
+     - 0
+     - +5.0
+     - -
+     - 0
+     - -
+     - Revision B0 ECO
 
 In R5 to R14 the worst setup figure includes the scan output ports and
 scan_en, which the functional constraints timed as ordinary ports until commits
@@ -959,3 +1201,16 @@ clock skew is in the record. T7 and T8 ran the sign-off command's timing
 group alone on C10 and C11 and failed it (setup, and the delay buffers'
 output nets, named like the buffers, see the record). B14 ran revision B0's ECO on C14 with
 the flow's extraction in place of sign-off's.
+B16 ran the second pass of revision B0's ECO on B15's first with setup
+repair in the touch-up rounds, and was stopped in its fourth round to free
+the cores for the release run. R45 to B18 are the parts of a first release
+run, one ``make signoff`` on a clean checkout of commit 4d545db, that
+finished before the machine was shut down during S12, which gave no verdict;
+that run's build was lost and its records were not committed. R47 to T13 are the parts of the
+release run, the same command on a clean checkout of commit 181d2c8 (record
+*Release 1.1*); S13, T12, S14 and T13 wrote ``runs/signoff.csv``. B19 and B20
+give the flow's final figures of each ECO, with B0's 10 ps hold uncertainty.
+S15, S16 and T14 ran ``signoff run --release`` in the release checkout: S15
+beside the make run's B0 ECOs, S16 beside the trial B21, and T14 alone. B21 to B23 are trials of the
+B0 top's second pass (and first, for B23) on the release's databases, judged
+by their clock skew on the flow's extraction; their figures are the flow's.

@@ -1,0 +1,317 @@
+Release 1.1: the balanced top clock and B0 made again
+=====================================================
+
+Release 1.1 is commit 181d2c8. It was cloned into an empty checkout, with
+``build/`` a link to an empty folder, and built and judged by one command::
+
+    make signoff SIGNOFF_FLAGS=--record
+
+The command ran from 23:38 on 21 December to 01:38 on 22 December (2 h 0 min,
+eight threads a level on cores 7 to 14), with ``scripts/memory_watch.sh``
+logging the largest processes every 15 s beside it. Nothing else ran on the
+machine while the top's two sign-off runs went. The run rebuilt both levels
+from the RTL to GDS, with the top's clock balanced in its closing ECO (record
+*Clock trees of the slice and the top*, section *Release 1.1*). It then ran
+the sign-off command on ``qer_slice``, ``qer_top``, ``qer_slice_b0`` and
+``qer_top_b0``, the project's own checks on both revisions, and B0's ECOs on
+the A0 databases and their sign-off parasitics. ``--record`` wrote the
+figures of all four runs to ``runs/signoff.csv``, committed as it came.
+
+An earlier run of the same command on a clean checkout of commit 4d545db,
+whose flow and checks equal 181d2c8's (the commits between them change only
+documents), started at 21:23 on 21 December. It was cut off at about 23:35,
+during the sign-off run of ``qer_slice_b0``, when the machine was shut down,
+and its build folder was lost with the machine. Its parts that finished are
+rows R45, R46, S11, T10, B17 and B18 of the run table; every figure of
+those that the run table and this record give is equal in the release run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 26 20 44
+
+   * - Run
+     - What
+     - Verdict
+     - Main figures
+   * - R47, R48
+     - slice and top layouts, A0
+     - built
+     - the top's clock balanced in three rounds, 1,914 delay buffers
+   * - S13
+     - sign-off of ``qer_slice``
+     - SIGNOFF PASS, 28 checks
+     - setup +33.9 ps SS, hold +5.0 ps FF, IR 0.56%
+   * - T12
+     - sign-off of ``qer_top``
+     - SIGNOFF PASS, 29 checks
+     - setup +2.3 ps SS, hold +4.2 ps FF, IR 1.42% VDD, 1.55% VSS
+   * - B19
+     - slice B0 ECO on R47 with S13's extraction
+     - built
+     - 5 instances changed, 0.02%; flow +24.4 ps setup, +7.3 ps hold
+   * - B20
+     - top B0 ECO on R48 with T12's extraction and B19's views
+     - built
+     - 1,132 instances changed, 2.28%; 278 touch-up repeaters, none driven by another; flow +6.4 ps setup, +5.0 ps hold
+   * - S14
+     - sign-off of ``qer_slice_b0``
+     - SIGNOFF PASS, 29 checks
+     - setup +33.9 ps SS, hold +6.5 ps FF, slew 92.9 ps (at most 110)
+   * - T13
+     - sign-off of ``qer_top_b0``
+     - SIGNOFF PASS, 30 checks
+     - setup +5.3 ps SS, hold +1.6 ps FF, slew 99.0 ps (at most 110), 623.4 mW
+   * - own A0
+     - ``make signoff-scripts`` on R47, R48
+     - PASS
+     - layout and clock targets, flat timing, four-state reset on the RTL
+       and the netlists, scan shift
+   * - own B0
+     - ``make signoff-scripts-b0`` on B19, B20
+     - FAIL
+     - flat timing, four-state reset on B0's netlists, scan shift: pass; the top's clock skew, 28.4 ps SS and 30.0 ps FF against 25 ps: fails
+   * - S15
+     - ``--release`` on ``qer_slice``
+     - SIGNOFF PASS, 29 checks
+     - record: 20 of 20 items passed against S13's figures
+   * - S16
+     - ``--release`` on ``qer_slice_b0``
+     - SIGNOFF PASS, 30 checks
+     - record: 20 of 20 items passed against S14's figures
+   * - T14
+     - ``--release`` on ``qer_top``
+     - SIGNOFF PASS, 30 checks
+     - record: 19 of 19 items passed against T12's figures; levels read S15's verdict
+
+Sign-off command
+----------------
+
+The verdict lines::
+
+    SIGNOFF PASS qer_slice: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS qer_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+    SIGNOFF PASS qer_slice_b0: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS qer_top_b0: 30 passed; not applicable: antenna, rebuilt, faults, record
+
+Lines of T12 (the A0 top)::
+
+    slack | setup/func/SS | pass | 0.002255 ns (at least 0), rpt_ready to u_report_out.u_main_gate.u_icg/ENA
+    slack | hold/func/FF | pass | 0.004199 ns (at least 0), u_slice_1/rpt_bytes[29] to
+        g_report[0].u_hop.g_local[1].u_buffer.skid_q[29]$_DFF_P_/D
+    electrical | slew/func/SS | pass | 0 pins over; worst _32422_/B 0.1289 ns (at most 0.15)
+    ir | drop/VDD | pass | 1.4226 % (at most 2), 9.96 mV at clkbuf_17_23_0_clk (694.062, 72.63)
+    ir | drop/VSS | pass | 1.553 % (at most 2), 10.9 mV at u_slice_0 (54.23, 102.6)
+    rtl | registers | pass | 8662 of 8662 registers' next states proved equal to the RTL
+    mutants | all | pass | 86.667 % (at least 85), 26 of 30 caught (0 others proved equivalent)
+    mutants | control | pass | 90 % (at least 70), 18 of 20 caught (0 others proved equivalent)
+    power | total | pass | 623.4 mW on the run test=workload, mode func, corner TT
+    goals | die_area_um2 | pass | 1.8673e+05 (at most 1.886e+05)
+
+S13 repeats S6 to the last digit, since the slice's scripts did not change.
+T12's setup and hold equal those of the timing-only run T9 on the trial C18,
+which the release's top repeats.
+
+Lines of T13 (the B0 top)::
+
+    frozen | clock_tree | pass | 0 changes
+    frozen | logic | pass | 0 changes
+    slack | setup/func/SS | pass | 0.005348 ns (at least 0), rpt_ready to u_report_out.u_main_gate.u_icg/ENA
+    slack | hold/func/FF | pass | 0.001569 ns (at least 0), u_agg_bank.g_meter[6].u_meter.rate[4]$_DFF_P_/QN to
+        u_south_taps.g_tap[5].index_q[4]$_DFF_P_/SI
+    electrical | slew/func/SS | pass | 0 pins over; worst load_slew13535/A 0.09896 ns (at most 0.11)
+    ir | drop/VDD | pass | 1.4221 % (at most 2), 9.95 mV at clkbuf_17_23_0_clk (694.062, 72.63)
+    ir | drop/VSS | pass | 1.553 % (at most 2), 10.9 mV at u_slice_0 (54.23, 102.6)
+    mutants | all | pass | 86.667 % (at least 85), 26 of 30 caught (0 others proved equivalent)
+    mutants | control | pass | 90 % (at least 70), 18 of 20 caught (0 others proved equivalent)
+    power | total | pass | 623.4 mW on the run test=workload, mode func, corner TT
+
+T13 reads the B0 top's power again with the slice's B0 configuration as
+corrected after release 1.0: 623.4 mW, against the 647.8 mW that release 1.0
+recorded for the B0 top before that correction. ``--record`` wrote it to
+``runs/signoff.csv``, so that the record check of a later run compares with
+it. S14's power (76.7 mW) and mutant figures equal those of S9 in release 1.0.
+
+
+Project checks
+--------------
+
+The top's clock skew, the flow's own target of 25 ps, is met on the sign-off
+extraction at both corners in A0, from ``make signoff-scripts``::
+
+    measure: top   clk_SS_insertion_mean_ps              632.6 ps   no target          info
+    measure: top   clk_SS_skew_ps                         21.2 ps   <= 25              pass
+    measure: top   slice_clock_pin_SS_min_ps             382.8 ps   no target          info
+    measure: top   slice_clock_pin_SS_max_ps             387.2 ps   no target          info
+    measure: top   clk_FF_insertion_mean_ps              387.7 ps   no target          info
+    measure: top   clk_FF_skew_ps                         22.7 ps   <= 25              pass
+    measure: top   hold_buffer_area_pct                   3.24 %    < 8.0              pass
+    measure: slice clk_SS_skew_ps                         14.0 ps   <= 20              pass
+    measure: slice clk_FF_skew_ps                          9.4 ps   <= 20              pass
+
+Flat timing of A0 passes in both modes at SS and FF. In the functional mode
+the worst setup is +6.7 ps at SS and the worst hold +4.4 ps at FF, and the
+slices' registers arrive at a mean of 611.9 to 617.1 ps at SS against the
+top's 632.6 ps. The four-state reset simulation passes on the RTL and on
+A0's netlists, and the scan shift passes through every chain of both levels,
+now in the simulator (record *Reset and scan checks on the netlists*).
+
+B0's own checks, from ``make signoff-scripts-b0``, pass but for the top's
+clock skew: 28.4 ps at SS and 30.0 ps at FF against 25 ps, on A0's frozen
+tree, so the make run ended with an error (``make: *** [Makefile:503:
+signoff] Error 1``). Flat timing of B0 passes in both modes (functional:
+setup +13.0 ps at SS and hold +1.6 ps at FF at the top), and the four-state
+reset simulation and the scan shift pass on B0's netlists of both levels.
+The record *Revision B0 ECO*, section *The top's clock skew in B0: B21 to
+B23*, gives the cause and the trials; the item stands in ``signoff/pending``.
+
+Clock figures against release 1.0
+---------------------------------
+
+The top's clock network on T5 (release 1.0), T12 and T13, from
+``scripts/clock_arrivals.tcl``, ``scripts/clock_groups.py`` and
+``scripts/clock_figures.py`` on each run's extraction and per-instance power.
+The clock cells are the tree's buffers, the delay buffers, the clock gates
+and the slices' memory feeds. Their power is that of the top's own cells in
+the workload run at TT, beside the whole block's.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - T5
+     - T12
+     - T13 (B0)
+   * - Skew SS / FF, sign-off extraction (ps)
+     - 79.5 / 61.9
+     - 21.2 / 22.7
+     - 28.4 / 30.0
+   * - Mean insertion delay SS / FF (ps)
+     - 587.2 / 359.7
+     - 632.6 / 387.7
+     - 635.7 / 390.1
+   * - Leaf means SS (ps)
+     - 560.4 to 638.6
+     - 621.8 to 641.7
+     - 624.3 to 650.1
+   * - Cells from the clock port to a register
+     - 20 to 24
+     - 21 to 27
+     - 21 to 27
+   * - Clock cells, their area
+     - 1,853, 386.1 um2
+     - 3,767, 583.5 um2
+     - 3,767, 583.5 um2
+   * - Clock cells' power, top cells' power, block power (mW)
+     - 4.9, 8.3, 621.8
+     - 6.4, 9.8, 623.4
+     - 6.4, 9.9, 623.4
+   * - Setup SS / hold FF, sign-off (ps)
+     - +0.9 / +3.2
+     - +2.3 / +4.2
+     - +5.3 / +1.6 (10 ps hold uncertainty)
+
+The sign-off command's processes
+--------------------------------
+
+Each run's processes, from its report and the memory watch; the kernel's log
+was read for out-of-memory kills after every run:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 88
+
+   * - Run
+     - Processes stopped
+   * - S13
+     - none. In every slice run the check leaves out the search for
+       differences that no output uses (``the design is too large``) and
+       its equivalence proof of the survivors finishes.
+   * - T12
+     - Two Yosys processes of the mutant check, started side by side at
+       23:53: the equivalence proof of the survivors and the search for
+       differences that no output uses. The kernel's out-of-memory killer
+       stopped the proof at 23:57, at 17.4 GB resident, beside the other at
+       16.3 GB and the sign-off command's own Python process at 7.6 GB. The
+       search then grew to 28.3 GB and was stopped by the command's own
+       time-out after 15 minutes, at 00:08 (``yosys had not finished after 15
+       minutes``). The check reported ``26 of 30 caught`` and ``18 of 20
+       caught``, as in T5 and T10.
+   * - S14, S15, S16
+     - none
+   * - T13
+     - The same two processes, started at 00:51. From 00:55 to 01:18 the
+       machine had no memory left, with both at 15.9 GB beside the command's
+       Python process at 11.4 GB, and the watch could log only every few
+       minutes. The kernel's out-of-memory killer stopped the search for
+       differences that no output uses between 01:09 and 01:16, and the
+       proof had gone by 01:18. The report gives both as stopped by the
+       command's 15-minute time-out. The check reported ``26 of 30 caught``
+       and ``18 of 20 caught``.
+   * - T14
+     - The same two processes, started at 02:21 and 02:22. The kernel's
+       out-of-memory killer stopped the proof at about 02:26, at 17.1 GB
+       resident; the search grew to 28.6 GB beside the command's Python
+       process at up to 13.2 GB and was stopped by the command's 15-minute
+       time-out at about 02:37. The check reported ``26 of 30 caught`` and
+       ``18 of 20 caught``.
+   * - T10 (first run of 4d545db)
+     - Both processes, by the kernel's out-of-memory killer, at 22:00
+       (17.5 GB resident) and at 22:07 (28.5 GB, beside the command's Python
+       process at 13.1 GB). The check reported ``26 of 30 caught`` and
+       ``18 of 20 caught``.
+
+The two processes are the check's proofs of its survivors, started side by
+side. The check's logs show what makes each so large. It reads the top from
+the RTL, as the design's file list gives it, so all eight slices are
+flattened into it, and it reads the memories through their behavioural
+models, since the configuration names a model for each macro. Yosys then
+maps every memory to flip-flops and multiplexers. The largest part is each
+slice's idle table, 512 words of two bits, written and read word by word in
+generate blocks. Yosys gathers it into one memory with about 1,025 read
+ports and 1,024 write ports, and maps each port to a full 512-word decoder.
+On T5's proof copy that came to 89% of the 9.4 million multiplexer bits of
+the whole top. The RTL is frozen, and the configuration gives no job count
+for this check, so the processes were left as they are. A stopped process
+can only leave a survivor unproved, never catch a mutant, and both checks
+reached their bars without those proofs.
+
+Release bars
+------------
+
+After the make run, ``signoff run --release`` ran in the same checkout and
+build, each with its own output folder, on every configuration with nothing
+open: S15 on ``qer_slice``, S16 on ``qer_slice_b0`` and T14 on ``qer_top``.
+It counts only each design's main bench, compares every figure with
+``runs/signoff.csv`` as the make run wrote it, and leaves nothing open::
+
+    SIGNOFF PASS qer_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS qer_slice_b0: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    SIGNOFF PASS qer_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+T14 ran alone, from 02:18 to 02:52; its ``levels`` check read S15's verdict
+of the slice. T14's setup (+2.3 ps) and hold (+4.2 ps) equal T12's.
+
+Hand-off
+--------
+
+``make handoff`` then ran in the same checkout and gathered both revisions'
+views from this run, 48 files (2.0 GB) in 7 s, with no stage rebuilt, since
+the content stamps of every stage held::
+
+    handoff: a0 qer_slice in build/handoff/a0/qer_slice
+    handoff: a0 qer_top in build/handoff/a0/qer_top
+    handoff: b0 qer_slice in build/handoff/b0/qer_slice
+    handoff: b0 qer_top in build/handoff/b0/qer_top
+
+``make gds-picture`` drew the top's merged GDS of this run byte for byte as
+the picture in ``doc/images/qer_top_gds.png``, which came from the first run
+of 4d545db.
+
+Not run
+-------
+
+- ``signoff run --release`` on ``qer_top_b0``, whose top misses the flow's
+  own clock-skew target in B0 (``signoff/pending``).
+- The top's mutant proofs, stopped in every top run as the table above
+  gives; the checks passed without them.
+- Continuous integration (``.ci/run``) on the release commit.
