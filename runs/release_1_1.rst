@@ -307,6 +307,19 @@ the content stamps of every stage held::
 the picture in ``doc/images/qer_top_gds.png``, which came from the first run
 of 4d545db.
 
+Continuous integration
+----------------------
+
+``.ci/run`` ran on a clean clone of commit eab0f7f, with an empty ``HOME``
+(it installs its packages and runs ``make ci``), and passed. Against the
+release commit, eab0f7f changes only documents, run records, the recorded
+figures in ``runs/signoff.csv``, two trial patches in ``runs/`` and
+``signoff/pending``::
+
+    ci: ci-sources-top passed in 1006 s
+    ci: 1006 s in all
+    6 passed, 0 failed
+
 Not run
 -------
 
@@ -314,4 +327,4 @@ Not run
   own clock-skew target in B0 (``signoff/pending``).
 - The top's mutant proofs, stopped in every top run as the table above
   gives; the checks passed without them.
-- Continuous integration (``.ci/run``) on the release commit.
+- Continuous integration on the release commit itself.
