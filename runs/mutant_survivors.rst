@@ -189,9 +189,13 @@ one core::
 
     taskset -c 14 signoff run signoff/qer_top.toml --only bench --out build/so_bench_before
 
-It passed in 164 s, the ten runs taking 31.6 s of simulation in all::
+It passed in 164 s, the ten runs taking 31.6 s of simulation in all. Run M6
+is the same check, with ``--out build/so_bench``, on commit aedf593, whose
+bench sources are those of c838121. It passed in 127 s with 29.8 s of
+simulation, the same figures and the same cycles in every run. The times of
+single runs differ by up to 0.7 s between the two, with the same bench::
 
-    PASS  bench        14 of 14 items passed, 164 s
+    PASS  bench        14 of 14 items passed, 127 s
     figures: bench_workload_start_ns=10701 bench_workload_end_ns=14005 bench_accepted_per_cycle=1 bench_latency_cycles=17
 
 .. list-table::
@@ -199,36 +203,47 @@ It passed in 164 s, the ten runs taking 31.6 s of simulation in all::
 
    * - Run of the bench
      - Seconds in M5
+     - Seconds in M6
      - Cycles
    * - ``+test=workload``
      - 3.5
+     - 2.8
      - 18,119
    * - ``+test=forward``
      - 4.2
+     - 3.7
      - 22,087
    * - ``+test=aggregate``
      - 2.6
+     - 2.0
      - 13,686
    * - ``+test=commands``
      - 2.6
+     - 2.5
      - 17,793
    * - ``+test=reports``
      - 2.8
+     - 3.0
      - 18,868
    * - ``+test=idle``
      - 4.5
+     - 4.6
      - 30,569
    * - ``+test=reset_core``
      - 1.7
+     - 1.9
      - 11,127
    * - ``+test=reset_cfg``
      - 1.9
+     - 2.3
      - 12,190
    * - ``+test=meters``
      - 5.7
+     - 5.1
      - 33,262
    * - ``+test=random +seed=1``
      - 2.2
+     - 2.0
      - 11,735
 
 Each mutant was then written into a copy of its file under ``build/mutants/``,
@@ -275,8 +290,8 @@ same numbers of descriptors, commands, reports by reason and cycles::
      - 778 reset edges, ``recent_clear`` never set at one
    * - 103
      - all pass
-     - four resets in mid-traffic (reset and meters runs), each with one
-       extra edge of the band
+     - four resets after the first, three in the reset_core run and one in
+       the meters run, each with one extra edge of the band
 
 Four scratch variants of the bench, not committed, drove the mutants further
 than the bench does. Each passed on the unchanged RTL and with its mutant,

@@ -1157,6 +1157,17 @@ it in this folder.
      - 0
      - -
      - Revision B0 ECO
+   * - M5, M6
+     - top
+     - c838121, aedf593
+     - sign-off bench
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - Top testbench against the mutant survivors
 
 In R5 to R14 the worst setup figure includes the scan output ports and
 scan_en, which the functional constraints timed as ordinary ports until commits
@@ -1180,7 +1191,7 @@ timing and electrical groups alone; their records give those figures. R36,
 R39 and later fence each aggregate meter's token loop, and R39 on carries the
 supply mesh of the IR record and the slice of S5. R38 and R41 ran on three
 threads, so their layouts differ from an eight-thread build of the same
-scripts. The run names C1 to C8, I1 and I2, and M0 to M4 are those of their
+scripts. The run names C1 to C8, I1 and I2, and M0 to M6 are those of their
 records.
 T4's figures are read from its timing reports, since the run stopped before
 its record. B3 and B4 give B0's hold at FF with 10 ps uncertainty.
