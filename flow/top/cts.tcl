@@ -25,6 +25,19 @@ clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer \
     -sink_clustering_max_diameter $clock_cluster_diameter -distance_between_buffers $clock_buffer_distance
 global_connect
 
+# Give the register leaf nets double spacing too
+# The tree builder rules every level above the registers; a leaf net without a rule took 7 to 11%
+# more capacitance in B0, whose routes put new neighbours beside it, while the ruled trunks took 0.5%.
+create_ndr -name clock_leaf_spacing -spacing *2
+set ruled 0
+foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] eq "CLOCK" && [$net getNonDefaultRule] eq "NULL"} {
+        assign_ndr -ndr clock_leaf_spacing -net [$net getName]
+        incr ruled
+    }
+}
+puts "clock tree: $ruled clock nets given double spacing"
+
 # Time the ports against the tree
 # The port budgets count from the register whose clock arrives nearest the mean, so the constraints
 # are read again once the wires are estimated.
