@@ -467,3 +467,16 @@ proc eco_report_tight_ends {stage ends_before masters_before actions hold_corner
     close $file
     puts "eco: $listed hold endpoints had a setup margin under $limit ps"
 }
+
+# Place of a timing pin, from its shapes where it has them
+proc eco_pin_xy {pin} {
+    set inst [[ord::get_db_block] findInst [get_full_name [get_cells -of_objects $pin]]]
+    set iterm [$inst findITerm [get_property $pin lib_pin_name]]
+    if {$iterm ne "NULL"} {
+        lassign [$iterm getAvgXY] found x y
+        if {$found} {
+            return [list $x $y]
+        }
+    }
+    return [$inst getLocation]
+}
