@@ -152,6 +152,24 @@ proc eco_freeze_clocks_and_memories {} {
     foreach name [dict keys $drivers] {
         set_dont_touch [get_cells $name]
     }
+
+    # Lock the tree's cells and sinks in place
+    # dont_touch leaves a cell free to move, and the repair's cell moves and buffer insertion shifted
+    # a clock buffer of south tap 5's gate by one row on trial B25, so that its nets were routed
+    # again 60% longer and its registers arrived 25 ps later.
+    set locked 0
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net getSigType] ne "CLOCK"} {
+            continue
+        }
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            if {[$inst getPlacementStatus] eq "PLACED"} {
+                $inst setPlacementStatus LOCKED
+                incr locked
+            }
+        }
+    }
     set memories 0
     foreach inst [[ord::get_db_block] getInsts] {
         set master [$inst getMaster]
@@ -164,7 +182,8 @@ proc eco_freeze_clocks_and_memories {} {
         }
     }
     set_dont_use [get_lib_cells -quiet {*/DFF* */SDF* */ICG*}]
-    puts "eco: $nets clock nets, [dict size $drivers] cells that drive them and $memories memories kept as they are"
+    puts "eco: $nets clock nets, [dict size $drivers] cells that drive them and $memories memories kept as they are,\
+        $locked cells on the clock nets locked in place"
 }
 
 # Instances that the reports count: no fillers or taps

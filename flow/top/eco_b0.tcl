@@ -68,7 +68,7 @@ eco_figures ${pass}_transitions fast slow
 # margin as its setup margin, and the ends it leaves go to the next step.
 set hold_ends [eco_hold_ends fast slow $eco_hold_margin]
 puts "eco: [llength $hold_ends] endpoints under $eco_hold_margin ps of hold slack at the fast corner"
-repair_timing -hold -hold_margin -0.1 -setup_margin $eco_tight_setup
+repair_timing -hold -hold_margin -0.1 -setup_margin $eco_tight_setup -skip_cell_moves
 eco_figures ${pass}_hold fast slow
 
 # Bring every end to the hold margin, off the setup-critical segments
