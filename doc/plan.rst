@@ -421,7 +421,13 @@ timed with the slice's latest internal latency, until every leaf lies within
 18 ps below the latest at SS and at FF. The window cannot be much narrower,
 because the late leaves are late by their wires, which are as slow at FF as
 at SS, while a buffer's delay at FF is about 0.55 of its delay at SS.
-``clk_cfg`` has a small tree of its own at the east end.
+The tree builder routes most levels above the registers with double
+spacing, and the flow gives every other net of the tree built then, the
+register leaf nets among them, the same spacing. Revision B0 keeps
+the tree, but its routes put new wires wherever there is room, and a leaf
+net without the rule took 7 to 11% more capacitance from its new neighbours,
+which moved the latest leaves by up to 9 ps. ``clk_cfg`` has a small tree of
+its own at the east end.
 
 The macros' clock pins are clocked early instead of being balanced with the
 flops. The write register beside a macro pin has about 45 ps of
