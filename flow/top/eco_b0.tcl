@@ -141,7 +141,8 @@ if {$violations > 0} {
 # and otherwise a larger driver (two steps over touchup_far ps); only the changed nets are routed
 # again. Larger drivers take hold from the paths through them, so each round also mends the ends
 # under the hold margin as the passes do. Rounds go on while nets are over or ends under the margin,
-# five at most; the extraction after the last round only reports.
+# eight at most; the extraction after the last round only reports. Five left 13 nets over on trial
+# B26, new routes of the fifth round's changes, and sign-off read 134 ps on one of them.
 if {$pass eq "eco_b0_2"} {
     set touchup_slew 100
     set touchup_far 115
@@ -182,7 +183,7 @@ if {$pass eq "eco_b0_2"} {
         }
         return [$inst getLocation]
     }
-    set touchup_rounds 5
+    set touchup_rounds 8
     for {set round 1} {1} {incr round} {
         extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules -allow_connection_faults
         write_spef $::env(OUT)/${pass}_touchup$round.spef
