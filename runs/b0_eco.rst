@@ -583,8 +583,116 @@ adopted, and B20 stays the release's B0 top. What limits the figure is that
 B0 may not touch the tree, so the skew of B0 is A0's plus what the ECO's
 routes add: the 3.8 ps that A0 leaves below 25 ps at SS were not enough. A
 tighter balancing window in A0's closing ECO, or an ECO route that keeps
-signal wires a track away from the clock's leaf nets, are the next
-attempts; neither was run.
+signal wires a track away from the clock's leaf nets, were the next
+attempts. After the release run the first was tried as C19, and the second
+as a spacing rule on the leaf nets in A0 (C20), in the next section.
+
+Double spacing on the leaf clock nets: C19 to C23 and B24 to B27
+----------------------------------------------------------------
+
+The trunks of the top's tree carry the tree builder's double-spacing rule,
+and B20 added only 0.3 to 0.5% to their capacitance. The leaf nets carry no
+rule (828 of 971 leaf nets, 15.9 mm of wire in T12's layout), and they took
+7 to 11%. The fix is therefore in A0. ``flow/top/cts.tcl`` gives every clock
+net that the tree builder left without a rule a rule of its own with double
+spacing (902 nets), so that no later route can lie next to a leaf wire.
+
+The trials ran the top's flow from the release's scripts on eight threads,
+each change on top of the one before, and B0's ECO on the result with A0's
+sign-off extraction. Skew is from ``scripts/clock_arrivals.tcl``, on the
+sign-off command's extraction where the row says so and on the flow's
+otherwise. T15 to T19 are the sign-off command's timing and electrical groups
+(and frozen, on B0) on the trial layouts.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Change
+     - Skew SS / FF (ps)
+     - Sign-off groups
+   * - C19
+     - A0, balancing window 12 ps in place of 18
+     - 24.4 / 28.0 (flow)
+     - not run
+   * - C20
+     - A0, leaf nets ruled
+     - 22.6 / 20.4 (sign-off)
+     - T15: setup +1.0 ps, hold +4.8 ps, three pins over 150 ps
+   * - B24
+     - B0 on C20
+     - 20.0 / 22.2 (sign-off)
+     - T16: setup +0.4 ps, hold +3.3 ps, transitions and frozen pass
+   * - C21
+     - C20, closing touch-up in rounds, with repeaters
+     - 21.8 / 21.4 (sign-off)
+     - T17: setup -1.2 ps, hold +5.0 ps, transitions pass
+   * - B25
+     - B0 on C21
+     - 35.6 / 25.6 (flow)
+     - not run
+   * - C23
+     - C21, hold buffers off setup-critical segments
+     - 22.1 / 21.0 (sign-off)
+     - T18: setup +8.3 ps, hold +5.0 ps, transitions pass
+   * - B26
+     - B0 on C23, tree cells locked
+     - 20.7 / 23.2 (sign-off)
+     - T19: setup +9.1 ps, hold +4.1 ps, frozen pass, three pins over 110 ps
+
+C19 shows why the window stays at 18 ps. With 12 ps, 96 to 209 leaves stayed
+outside the window after every round, the latest leaf drifted from 618.7 to
+637.0 ps at SS as chains were added, and the delay buffers grew from 1,914 to
+2,925. With the rule on the leaf nets (C20), global routing overflowed by 2
+tracks (R47: 3) with 1.7% more wire, and the balancing left 163 to 205 leaves
+up to a few ps outside the window where R47 left 8 to 11, with 2,327 delay
+buffers against 1,914. The skew on the routed top stays as in R47. In B24 the
+flow's extraction reads 21.2 and 21.6 ps after B0's first pass, where B20
+read 26.2 ps, and the final routes closed with no violation in every router
+call, so no signal net was routed again as a whole.
+
+C20 left two repair nets routed round the meter fences at the foot of the
+middle channel: 60 um of wire for 25 um behind an OAI21x1 and 105 um for
+61 um behind a BUFx4f, which have no larger size in the touch-up's list.
+Sign-off read 174 and 171 ps on them (T15). The closing touch-up now runs in
+rounds, each on a new extraction, and a slow net takes a repeater halfway to
+its farther loads where a load lies over 40 um away, a larger driver where
+its family has one, and a repeater a fifth of the way otherwise. In C21 the
+first round treated 29 nets and the second found none.
+
+T17 then missed setup by 1.2 ps from ``rpt_ready`` to the enable of the
+report port's clock gate, where the flow read +4.8 ps. Two things met there.
+The tree stage's hold repair had put a 42 ps hold buffer on the segment that
+this path shares with three hold-critical ends. And the flow, with both
+corners loaded, counts the port budgets from the register nearest the mean at
+both corners, which arrives 10 ps before the one that sign-off takes at SS
+alone (``u_agg_bank.result_data[57]`` at 662.6 ps against
+``u_agg_bank.packets_sum_q[17]`` at 672.6 ps), so its input arrives 10 ps
+earlier in the flow. The closing ECO now takes every hold buffer off the worst
+path of an end within 15 ps of setup, and mends the hold ends that then miss
+its margin on segments with setup room. C22 used the setup margin of 5 ps for
+this, found no such end before the final route and was stopped. C23, with
+15 ps, took one buffer off and put one in on an unshared segment, and T18
+passed with setup +8.3 ps.
+
+B25 read 35.6 ps at SS on the flow's extraction. All of south tap 5's gated
+registers arrived 25 ps later than in A0, because a clock buffer of that
+gate's subtree (``clkbuf_1_0_0__09785_``) had moved one row in B0's second
+pass, and its two nets were routed again 60% and 48% longer. Thirty-four
+cells kept their masters but moved in that pass, a register among them:
+dont_touch keeps a cell's master, not its place, and the repair's cell moves
+and the inserted buffers shift neighbours that are not yet locked. B0's ECO
+now locks every cell on a clock net in place when it freezes the tree
+(12,842 cells on C23), and its hold repair runs without cell moves. B26
+moved no tree cell, and its shift against A0 is at most 6.1 ps at SS and
+4.0 ps at FF on the flow's extraction.
+
+B24 left one touch-up repeater driven by another, a repeater halfway on a
+net that an earlier round's repeater drove 43 um away. B26 changed 2.07% of
+the instances and left no touch-up repeater driven by another. Its touch-up stopped after five rounds with 13 nets over its 100 ps
+limit, new routes of the fifth round's changes, and T19 failed three pins at
+up to 134 ps against B0's 110 ps. The touch-up now has up to eight rounds.
+B27 ran B26 again with eight rounds, on seven threads.
 
 What was not run
 ----------------
