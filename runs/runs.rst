@@ -1157,6 +1157,149 @@ it in this folder.
      - 0
      - -
      - Revision B0 ECO
+   * - C19
+     - top
+     - c838121 and edits
+     - closing ECO trial, window 12 ps
+     - +0.8
+     - 0
+     - +6.8
+     - 3
+     - 0
+     - 7,374
+     - Revision B0 ECO
+   * - C20
+     - top
+     - c838121 and edits
+     - trial, leaf clock nets ruled
+     - -2.2
+     - -0.002
+     - +7.2
+     - 2
+     - 0
+     - 7,316
+     - Revision B0 ECO
+   * - T15
+     - top
+     - c838121 and edits
+     - sign-off timing and electrical on C20
+     - +1.0
+     - 0
+     - +4.8
+     - -
+     - -
+     - -
+     - Revision B0 ECO
+   * - B24
+     - top B0
+     - c838121 and edits
+     - B0 ECO trial on C20
+     - -0.2
+     - -0.0002
+     - +4.8
+     - -
+     - 0
+     - -
+     - Revision B0 ECO
+   * - T16
+     - top B0
+     - c838121 and edits
+     - sign-off timing, electrical, frozen on B24
+     - +0.4
+     - 0
+     - +3.3
+     - -
+     - -
+     - -
+     - Revision B0 ECO
+   * - C21
+     - top
+     - c838121 and edits
+     - trial, closing touch-up in rounds
+     - +4.8
+     - 0
+     - +7.1
+     - 2
+     - 0
+     - 7,317
+     - Revision B0 ECO
+   * - T17
+     - top
+     - c838121 and edits
+     - sign-off timing and electrical on C21
+     - -1.2
+     - -0.001
+     - +5.0
+     - -
+     - -
+     - -
+     - Revision B0 ECO
+   * - B25
+     - top B0
+     - c838121 and edits
+     - B0 ECO trial on C21
+     - +2.0
+     - 0
+     - +5.1
+     - -
+     - 0
+     - -
+     - Revision B0 ECO
+   * - C22
+     - top
+     - c838121 and edits
+     - closing ECO trial, stopped
+     - -
+     - -
+     - -
+     - 2
+     - -
+     - -
+     - Revision B0 ECO
+   * - C23
+     - top
+     - c838121 and edits
+     - trial, hold buffers off setup-critical segments
+     - +1.0
+     - 0
+     - +7.2
+     - 2
+     - 0
+     - 7,317
+     - Revision B0 ECO
+   * - T18
+     - top
+     - c838121 and edits
+     - sign-off timing and electrical on C23
+     - +8.3
+     - 0
+     - +5.0
+     - -
+     - -
+     - -
+     - Revision B0 ECO
+   * - B26
+     - top B0
+     - c838121 and edits
+     - B0 ECO trial on C23, tree locked
+     - +0.4
+     - 0
+     - +5.0
+     - -
+     - -
+     - -
+     - Revision B0 ECO
+   * - T19
+     - top B0
+     - c838121 and edits
+     - sign-off timing, electrical, frozen on B26
+     - +9.1
+     - 0
+     - +4.1
+     - -
+     - -
+     - -
+     - Revision B0 ECO
    * - M5, M6
      - top
      - c838121, aedf593
@@ -1225,3 +1368,9 @@ S15, S16 and T14 ran ``signoff run --release`` in the release checkout: S15
 beside the make run's B0 ECOs, S16 beside the trial B21, and T14 alone. B21 to B23 are trials of the
 B0 top's second pass (and first, for B23) on the release's databases, judged
 by their clock skew on the flow's extraction; their figures are the flow's.
+C19 to C23 and B24 to B26 are trials of the top's clock for revision B0 after
+the release run, on eight threads, in clones of commit c838121 with the edits
+that commits e162a28 to bb3f560 then made. Their figures are the flow's final
+timing (B0's with 10 ps hold uncertainty), and T15 to T19 are the sign-off
+command's timing and electrical groups on them. C22 was stopped after its
+closing ECO. Their DRC column is the router's own check of the final layout.
