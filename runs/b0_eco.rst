@@ -691,8 +691,10 @@ B24 left one touch-up repeater driven by another, a repeater halfway on a
 net that an earlier round's repeater drove 43 um away. B26 changed 2.07% of
 the instances and left no touch-up repeater driven by another. Its touch-up stopped after five rounds with 13 nets over its 100 ps
 limit, new routes of the fifth round's changes, and T19 failed three pins at
-up to 134 ps against B0's 110 ps. The touch-up now has up to eight rounds.
-B27 ran B26 again with eight rounds, on seven threads.
+up to 134 ps against B0's 110 ps. The touch-up now has up to eight rounds. B27, B26 again with eight rounds on
+seven threads, repeated B26's first three rounds to the count and was stopped
+in its third round, so that nothing ran beside the release run's sign-off of
+the top. The release run's B0 top is the first layout with eight rounds.
 
 What was not run
 ----------------
