@@ -247,13 +247,15 @@ give, against the registers of the neighbour on the other side. Every
 functional budget holds in both modes and both revisions.
 
 The block's clock latency from ``clk`` is given below, from the release 1.1
-top (run T12's extraction, without the on-chip variation derate). Revision B0
-keeps A0's clock tree, and its routes move the arrivals by a few
-picoseconds: on run T13's extraction the top's registers arrive at a mean of
-635.7 ps at SS (622.7 to 651.1 ps) and 390.1 ps at FF (379.4 to 409.4 ps),
-and the slices' clock pins at 382.3 to 386.7 ps and 232.2 to 238.0 ps. The
-slices' own registers are clocked through the slices' clock pins and sit a
-little before the top's.
+top (run T22's extraction, without the on-chip variation derate, as the
+project's layout-target and flat-timing checks read it in the release run of
+commit 9a7e7ab). Revision B0 keeps A0's clock tree, and its routes move the
+arrivals by about a picosecond: on run T23's extraction the top's registers
+arrive at a mean of 637.3 ps at SS (625.7 to 645.5 ps) and 391.7 ps at FF
+(384.1 to 405.0 ps), the slices' clock pins at 386.6 to 392.0 ps and 237.0
+to 242.9 ps, and the slices' registers as in A0 within 0.4 ps. The slices'
+own registers are clocked through the slices' clock pins and sit a little
+before the top's.
 
 .. list-table::
    :header-rows: 1
@@ -263,20 +265,20 @@ little before the top's.
      - SS
      - FF
    * - Top registers, mean
-     - 632.6 ps
-     - 387.7 ps
+     - 636.2 ps
+     - 390.9 ps
    * - Top registers, earliest to latest
-     - 621.2 to 642.4 ps
-     - 379.9 to 402.6 ps
+     - 621.9 to 644.0 ps
+     - 383.8 to 404.8 ps
    * - Slices' clock pins
-     - 382.8 to 387.2 ps
-     - 232.2 to 237.5 ps
+     - 386.7 to 392.0 ps
+     - 237.2 to 242.9 ps
    * - Slices' registers
-     - 607.1 to 626.3 ps
-     - 371.6 to 386.4 ps
+     - 610.2 to 629.7 ps
+     - 376.4 to 391.6 ps
    * - ``clk_cfg`` registers, mean
-     - 220.4 ps
-     - 132.5 ps
+     - 220.6 ps
+     - 132.6 ps
 
 .. list-table::
    :header-rows: 1
@@ -391,26 +393,26 @@ package and the bumps is the chip's own.
    * - slice
      - 1%
      - its M6 pins to its cells and memories
-     - A0: 0.56% on VDD, 0.55% on VSS (run S6); B0: 0.58% and 0.56% (S7)
+     - A0: 0.56% on VDD, 0.55% on VSS (run S20); B0: the same (S21)
    * - top
      - 2%
      - the bump pads to its own cells and to the slices' M6 pins, each slice
        drawing its own run's current
-     - A0: 1.42% on VDD, 1.55% on VSS (T5); B0: 1.46% and 1.62% (T6)
+     - A0: 1.42% on VDD, 1.55% on VSS (T22); B0: the same (T23)
 
-These are the sign-off command's static figures from the release run (record
-*Release 1.0*), on the 10 um M8 and M9 mesh with M7 straps over each slice
-(record *Top static IR drop and its power grid*). B0 leaves the grid as A0
-has it. Its figures read a little higher, and its slices' power was read
-over their whole workload run (see below), which may account for part of it;
-the two causes were not separated.
+These are the sign-off command's static figures from the release run of
+commit 9a7e7ab (record *Release 1.1*), on the 10 um M8 and M9 mesh with M7
+straps over each slice (record *Top static IR drop and its power grid*). B0
+leaves the grid as A0 has it, and its figures equal A0's to the digits shown.
 
 The 80 memories draw 144 mW at their specified power, 3.0 mW for each
-256x128 macro and 1.5 mW for each 128x64 macro. The block drew 621.8 mW at TT
-on the testbench's workload in run T5 (``runs/signoff.csv``), an estimate
-because its memories count at that specified power. B0's 647.8 mW (T6) counts
-each slice at the power of its whole workload run rather than of the shared
-phase that A0 reads, so it is not comparable with A0's.
+256x128 macro and 1.5 mW for each 128x64 macro. The block drew 623.8 mW at TT
+on the testbench's workload in run T22 and 623.9 mW in B0 (T23,
+``runs/signoff.csv``), an estimate because its memories count at that
+specified power. Both count each slice at the power of the same shared phase
+of its own run (76.7 mW, S20 and S21). Release 1.0's 647.8 mW for B0 counted
+each slice over its whole workload run, before the slice's B0 power window
+was corrected, and is not comparable.
 
 
 Hand-off views
