@@ -696,6 +696,46 @@ seven threads, repeated B26's first three rounds to the count and was stopped
 in its third round, so that nothing ran beside the release run's sign-off of
 the top. The release run's B0 top is the first layout with eight rounds.
 
+The release's B0: B28 to B31
+----------------------------
+
+B28 and B29 (the second release 1.1 run, commit 123c2b9) and B30 and B31 (the
+release run, commit 9a7e7ab) ran the committed ECO stages on the make run's
+A0 databases and their sign-off extractions, and came out with the same counts
+and figures, since the two commits share their scripts:
+
+- slice (B28, B30): 3 instances added and 2 resized in the first pass and
+  none in the second; against A0, ``scripts/eco_count.py`` counts 6 changed
+  (3 added, 2 resized, 1 moved), 0.02% of 27,277; flow setup +24.4 ps, hold
+  +7.3 ps.
+- top (B29, B31): the first pass added 312 and resized 89 (0.80% by the
+  ECO's own count); the second pass's touch-up ended in round 9 with no net
+  over 100 ps, and that pass added 621 and resized 404 (2.04% of 50,269 by
+  the same count). Against A0, ``scripts/eco_count.py`` counts 1,445 changed
+  (933 added, 484 resized, 28 moved, 144 of the resized also moved), 2.89%
+  of 49,957, against 3%; 12,842 cells on clock nets locked in place; flow
+  setup +0.3 ps and hold +5.0 ps with 10 ps uncertainty, no transition over
+  the limit. The margin to the 3% is 55 instances, the narrowest of any
+  B0 so far (B20: 2.28%), since the touch-up's eight rounds add repeaters;
+  it is listed as a weakness.
+
+The sign-off runs on them (S18 and T21, S21 and T23) pass, with frozen
+``clock_tree`` and ``logic`` at 0 changes and the top's skew at 19.7 ps (SS)
+and 20.9 ps (FF) on T23's extraction (record *Release 1.1*).
+
+B31 left 393 touch-up repeaters, one of them driven by another::
+
+    eco: 393 touch-up repeaters, 1 of them driven by another
+
+It is ``touchup27224`` (BUFx12f) ahead of ``touchup27116`` (BUFx6f) on one
+62 um net from ``rebuffer14487`` to an AO222 input, the two 32 um apart. The
+first was put halfway along the net in the first touch-up round and legalized
+about 11 um off that point, next to the top edge of meter 12's fence, which
+left 42 um of wire ahead of it at 134.7 ps; a later round put the second
+halfway along that. No other net has two touch-up repeaters, and none carries
+repeaters at one spot as in B13; the release record lists this chain as a
+weakness (section *B0's touch-up repeaters*).
+
 What was not run
 ----------------
 
