@@ -1300,6 +1300,248 @@ it in this folder.
      - -
      - -
      - Revision B0 ECO
+   * - B27
+     - top B0
+     - c838121 and edits
+     - B0 ECO trial on C23, eight touch-up rounds, stopped in round 3
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - Revision B0 ECO
+   * - R49
+     - slice
+     - 123c2b9
+     - final (second release 1.1 run)
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - Release 1.1
+   * - R50
+     - top
+     - 123c2b9
+     - final (second release 1.1 run)
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - Release 1.1
+   * - S17
+     - slice
+     - 123c2b9
+     - sign-off of R49, SIGNOFF PASS
+     - +33.9
+     - 0
+     - +5.0
+     - -
+     - 0
+     - -
+     - Release 1.1
+   * - T20
+     - top
+     - 123c2b9
+     - sign-off of R50, SIGNOFF PASS
+     - +8.3
+     - 0
+     - +5.0
+     - -
+     - 0
+     - -
+     - Release 1.1
+   * - B28
+     - slice B0
+     - 123c2b9
+     - B0 ECO on R49 (second release 1.1 run)
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - Revision B0 ECO
+   * - B29
+     - top B0
+     - 123c2b9
+     - B0 ECO on R50 (second release 1.1 run)
+     - +0.3
+     - 0
+     - +5.0
+     - -
+     - 0
+     - 7,433
+     - Revision B0 ECO
+   * - S18
+     - slice B0
+     - 123c2b9
+     - sign-off of B28, SIGNOFF PASS
+     - +33.9
+     - 0
+     - +6.5
+     - -
+     - 0
+     - -
+     - Release 1.1
+   * - T21
+     - top B0
+     - 123c2b9
+     - sign-off of B29, SIGNOFF PASS
+     - +2.3
+     - 0
+     - +3.8
+     - -
+     - 0
+     - -
+     - Release 1.1
+   * - S19
+     - slice
+     - 123c2b9
+     - ``--release`` on S17's build, SIGNOFF PASS
+     - +33.9
+     - 0
+     - +5.0
+     - -
+     - 0
+     - -
+     - Release 1.1
+   * - R51
+     - slice
+     - 9a7e7ab
+     - final (release run)
+     - +24.4
+     - 0
+     - +6.4
+     - 0
+     - 0
+     - 3,948
+     - Release 1.1
+   * - R52
+     - top
+     - 9a7e7ab
+     - final (release run)
+     - +1.0
+     - 0
+     - +7.2
+     - 2
+     - 0
+     - 7,317
+     - Release 1.1
+   * - S20
+     - slice
+     - 9a7e7ab
+     - sign-off of R51, SIGNOFF PASS
+     - +33.9
+     - 0
+     - +5.0
+     - -
+     - 0
+     - -
+     - Release 1.1
+   * - T22
+     - top
+     - 9a7e7ab
+     - sign-off of R52, SIGNOFF PASS
+     - +8.3
+     - 0
+     - +5.0
+     - -
+     - 0
+     - -
+     - Release 1.1
+   * - B30
+     - slice B0
+     - 9a7e7ab
+     - B0 ECO on R51 (release run)
+     - +24.4
+     - 0
+     - +7.3
+     - -
+     - 0
+     - 3,948
+     - Revision B0 ECO
+   * - B31
+     - top B0
+     - 9a7e7ab
+     - B0 ECO on R52 (release run)
+     - +0.3
+     - 0
+     - +5.0
+     - -
+     - 0
+     - 7,433
+     - Revision B0 ECO
+   * - S21
+     - slice B0
+     - 9a7e7ab
+     - sign-off of B30, SIGNOFF PASS
+     - +33.9
+     - 0
+     - +6.5
+     - -
+     - 0
+     - -
+     - Release 1.1
+   * - T23
+     - top B0
+     - 9a7e7ab
+     - sign-off of B31, SIGNOFF PASS
+     - +2.3
+     - 0
+     - +3.8
+     - -
+     - 0
+     - -
+     - Release 1.1
+   * - S22
+     - slice
+     - 9a7e7ab
+     - ``--release`` on S20's build, SIGNOFF PASS
+     - +33.9
+     - 0
+     - +5.0
+     - -
+     - 0
+     - -
+     - Release 1.1
+   * - S23
+     - slice B0
+     - 9a7e7ab
+     - ``--release`` on S21's build, SIGNOFF PASS
+     - +33.9
+     - 0
+     - +6.5
+     - -
+     - 0
+     - -
+     - Release 1.1
+   * - T24
+     - top
+     - 9a7e7ab
+     - ``--release`` on T22's build, SIGNOFF PASS
+     - +8.3
+     - 0
+     - +5.0
+     - -
+     - 0
+     - -
+     - Release 1.1
+   * - T25
+     - top B0
+     - 9a7e7ab
+     - ``--release`` on T23's build, SIGNOFF PASS
+     - +2.3
+     - 0
+     - +3.8
+     - -
+     - 0
+     - -
+     - Release 1.1
    * - M5, M6
      - top
      - c838121, aedf593
@@ -1374,3 +1616,16 @@ that commits e162a28 to bb3f560 then made. Their figures are the flow's final
 timing (B0's with 10 ps hold uncertainty), and T15 to T19 are the sign-off
 command's timing and electrical groups on them. C22 was stopped after its
 closing ECO. Their DRC column is the router's own check of the final layout.
+B27 ran B26 again with eight touch-up rounds and was stopped in its third
+round. R49 to T21 are the parts of the second release 1.1 run, one ``make
+signoff`` with ``--record`` on a clean checkout of commit 123c2b9, whose
+sign-off figures wrote ``runs/signoff.csv`` (the flow's figures of R49,
+R50 and B28 were not read before the build was lost); S19 ran ``signoff run --release`` beside
+its B0 ECOs. That run's build was lost when the machine was replaced, and the
+``--release`` runs started after it were cut off with no result. R51 to T23
+are the parts of the release run, the same command without ``--record`` on a
+clean checkout of commit 9a7e7ab (record *Release 1.1*), whose figures equal
+the second run's, and S22 to T25 its ``--release`` runs. B28 to B31 give the
+flow's final figures of each ECO, with B0's 10 ps hold uncertainty. The
+routers' DRC column is the sign-off command's for sign-off rows and the
+router's own for layout rows.
