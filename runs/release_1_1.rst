@@ -711,8 +711,107 @@ Not run
 Not run in the release run
 --------------------------
 
-- Continuous integration (``.ci/run``) on the release commit 9a7e7ab or on
-  the commits after it; the last run that passed is the one on eab0f7f,
-  given above for the first run.
+- Continuous integration (``.ci/run``) on the release commit 9a7e7ab
+  itself. It passed on eab0f7f before the release (above, for the first run)
+  and on a1f309a after it (section *After the release: commit a1f309a*);
+  neither differs from 9a7e7ab in the flow, the constraints, the RTL or the
+  checks.
 - The top's mutant proofs, stopped in every top run as the tables give; the
   checks passed without them.
+
+After the release: commit a1f309a
+---------------------------------
+
+Commit a1f309a follows the release commit with documents and run records
+only: the GDS picture, the integration notes, the B0 ECO record, this record
+and the README. Both runs below were made on it after the machine had been
+replaced, each in an empty clone with ``build/`` a link to an empty folder,
+one after the other with nothing else running.
+
+Continuous integration
+~~~~~~~~~~~~~~~~~~~~~~
+
+``.ci/run`` with an empty ``HOME`` (it installs its packages and runs ``make
+ci``) passed, 17 min 55 s in all::
+
+    ci: ci-slice-place passed in 12 s
+    ci: ci-early passed in 132 s
+    ci: ci-sources-slice passed in 302 s
+    ci: ci-sources-top passed in 1071 s
+    ci: 1071 s in all
+    6 passed, 0 failed
+
+Its top mutant check passed with the survivors unproved, as in every top run
+of release 1.1: the equivalence proof had not ended after 15 minutes, and the
+kernel's out-of-memory killer stopped the search for differences that no
+output uses at 22.8 GB (resident size from the kernel's log, in GiB as the
+memory watch gives it).
+
+``make signoff`` again: runs R53 to T27
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The same command as the release run, without ``--record``, ran from 15:19 to
+17:05 on 22 December (1 h 46 min, eight threads a level on cores 7 to 14),
+with ``scripts/memory_watch.sh`` beside it, and exited with status 0. Its
+parts are R53 and R54 (the A0 layouts), S24 and T26 (their sign-off), B32 and
+B33 (B0's ECOs) and S25 and T27 (their sign-off)::
+
+    SIGNOFF PASS qer_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS qer_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+    SIGNOFF PASS qer_slice_b0: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    SIGNOFF PASS qer_top_b0: 31 passed; not applicable: antenna, rebuilt, faults
+
+Every ``record`` check passed (20, 19, 20 and 19 of their items), and each
+figure that ``runs/signoff.csv`` holds came out as recorded, to its rounding.
+The layouts are the release run's: the flow's final figures of R53, R54, B32
+and B33 equal those of R51, R52, B30 and B31 (top setup +1.0 ps and hold
++7.2 ps; B0 +0.3 and +5.0 ps), the B0 ECO counts are again 6 and 1,445
+changed instances (0.02% and 2.89%) with the same single chain of two
+touch-up repeaters, and the project's checks read the same figures (top skew
+22.1 and 21.0 ps in A0, 19.7 and 20.9 ps in B0; hold buffers 3.13% and
+3.39%; flat timing on both revisions passes). The slice's routed DEF from this
+run and from the continuous-integration run above have the same SHA-256
+(``4346ef4d…``), as do their fast timing views.
+
+The kernel's out-of-memory killer stopped the same four processes of the
+sign-off command's top mutant checks as in the release run: at 17.2 and
+27.9 GB in ``qer_top`` (T26) and at 14.9 and 25.8 GB in
+``qer_top_b0`` (T27). No other process was stopped.
+
+Timing views, one corner a session
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+With several corners loaded in one session, a block's fast timing view can
+take the slow corner's clock-to-output and so hide hold misses at its
+parent. The flow writes each corner's views in a session of its own
+(``flow/slice/abstract.tcl``, ``flow/top/abstract.tcl``). The views of this
+run were read for one output arc at each corner, the first entry of its
+``cell_rise`` table (smallest slew and load):
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - Arc
+     - slow (ps)
+     - typical (ps)
+     - fast (ps)
+   * - ``qer_slice`` (A0 and B0)
+     - ``clk`` to ``res_valid``
+     - 418.9
+     - 300.0
+     - 232.1
+   * - ``qer_top``
+     - ``clk`` to ``vrd_valid``
+     - 739.7
+     - 548.9
+     - 440.6
+   * - ``qer_top_b0``
+     - ``clk`` to ``vrd_valid``
+     - 743.9
+     - 552.0
+     - 443.3
+
+Each fast view holds the fast corner's delays. The top's own hold against
+the slice is also judged in flat timing on both netlists, which does not read
+the slice's views.

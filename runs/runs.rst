@@ -1542,6 +1542,94 @@ it in this folder.
      - 0
      - -
      - Release 1.1
+   * - R53
+     - slice
+     - a1f309a
+     - final (repeat of the release run)
+     - +24.4
+     - 0
+     - +6.4
+     - 0
+     - 0
+     - 3,948
+     - Release 1.1
+   * - R54
+     - top
+     - a1f309a
+     - final (repeat of the release run)
+     - +1.0
+     - 0
+     - +7.2
+     - 2
+     - 0
+     - 7,317
+     - Release 1.1
+   * - S24
+     - slice
+     - a1f309a
+     - sign-off of R53, SIGNOFF PASS
+     - +33.9
+     - 0
+     - +5.0
+     - -
+     - 0
+     - -
+     - Release 1.1
+   * - T26
+     - top
+     - a1f309a
+     - sign-off of R54, SIGNOFF PASS
+     - +8.3
+     - 0
+     - +5.0
+     - -
+     - 0
+     - -
+     - Release 1.1
+   * - B32
+     - slice B0
+     - a1f309a
+     - B0 ECO on R53
+     - +24.4
+     - 0
+     - +7.3
+     - -
+     - 0
+     - 3,948
+     - Release 1.1
+   * - B33
+     - top B0
+     - a1f309a
+     - B0 ECO on R54
+     - +0.3
+     - 0
+     - +5.0
+     - -
+     - 0
+     - 7,433
+     - Release 1.1
+   * - S25
+     - slice B0
+     - a1f309a
+     - sign-off of B32, SIGNOFF PASS
+     - +33.9
+     - 0
+     - +6.5
+     - -
+     - 0
+     - -
+     - Release 1.1
+   * - T27
+     - top B0
+     - a1f309a
+     - sign-off of B33, SIGNOFF PASS
+     - +2.3
+     - 0
+     - +3.8
+     - -
+     - 0
+     - -
+     - Release 1.1
    * - M5, M6
      - top
      - c838121, aedf593
@@ -1626,6 +1714,9 @@ its B0 ECOs. That run's build was lost when the machine was replaced, and the
 are the parts of the release run, the same command without ``--record`` on a
 clean checkout of commit 9a7e7ab (record *Release 1.1*), whose figures equal
 the second run's, and S22 to T25 its ``--release`` runs. B28 to B31 give the
-flow's final figures of each ECO, with B0's 10 ps hold uncertainty. The
+flow's final figures of each ECO, with B0's 10 ps hold uncertainty. R53 to T27
+are the parts of one more ``make signoff`` without ``--record``, on a clean
+checkout of commit a1f309a (documents only after 9a7e7ab) on the replaced
+machine; every figure equals the release run's. The
 routers' DRC column is the sign-off command's for sign-off rows and the
 router's own for layout rows.
