@@ -771,7 +771,9 @@ touch-up repeaters, and the project's checks read the same figures (top skew
 22.1 and 21.0 ps in A0, 19.7 and 20.9 ps in B0; hold buffers 3.13% and
 3.39%; flat timing on both revisions passes). The slice's routed DEF from this
 run and from the continuous-integration run above have the same SHA-256
-(``4346ef4d…``), as do their fast timing views.
+(``4346ef4d…``), as do their fast timing views. ``make handoff`` then
+gathered both revisions from this run, 48 files and 2.0 GB, as from the
+release run.
 
 The kernel's out-of-memory killer stopped the same four processes of the
 sign-off command's top mutant checks as in the release run: at 17.2 and
