@@ -54,6 +54,17 @@ proc net_driver {net} {
     return ""
 }
 
+# Where a net is driven: its driving pin, or the port that drives it
+proc net_source_xy {net} {
+    set driver [net_driver $net]
+    if {$driver ne ""} {
+        lassign [$driver getAvgXY] found x y
+    } else {
+        lassign [[lindex [$net getBTerms] 0] getFirstPinLocation] found x y
+    }
+    return [list $x $y]
+}
+
 proc iterm_name {iterm} {
     return "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
 }
@@ -90,7 +101,7 @@ proc memory_clock_fits {pin clock means targets largest offsets_name} {
 # one short load.
 proc build_delay_chain {net pin_iterm master driver length prefix} {
     set block [ord::get_db_block]
-    lassign [[net_driver $net] getAvgXY] found x y
+    lassign [net_source_xy $net] x y
     set cells {}
     set nets {}
     set source $net
@@ -180,6 +191,11 @@ proc attach_memory_clocks {detached root_net clock buffer_master targets largest
     }
     puts "clock tree: [llength $candidates] tree nets switch early enough to feed a memory"
 
+    # A memory that no tree net reaches in time is fed from the clock port's own net, ahead of the
+    # root buffer. It is tried last, so that it takes no more than those memories.
+    lassign [net_source_xy $root_net] port_x port_y
+    set port_candidate [list [list $root_net $port_x $port_y]]
+
     set by_memory [dict create]
     foreach item $detached {
         lassign $item inst pin
@@ -207,7 +223,8 @@ proc attach_memory_clocks {detached root_net clock buffer_master targets largest
         incr index
         set pin "[$inst getName]/[lindex $pins 0]"
         lappend buffers $buffer $pin
-        if {![feed_memory_clock $buffer $pin $candidates $clock $means $targets $largest]} {
+        if {![feed_memory_clock $buffer $pin $candidates $clock $means $targets $largest]
+            && ![feed_memory_clock $buffer $pin $port_candidate $clock $means $targets $largest]} {
             error "clock tree: no tree net clocks $pin early enough"
         }
     }
@@ -222,7 +239,8 @@ proc attach_memory_clocks {detached root_net clock buffer_master targets largest
             }
             puts "clock tree: $pin early by [join $offsets ", "] once all are fed, fed anew"
             remove_delay_chain [$buffer findITerm A] [dict get $::memory_clock_chains [$buffer getName]]
-            if {![feed_memory_clock $buffer $pin $candidates $clock $means $targets $largest]} {
+            if {![feed_memory_clock $buffer $pin $candidates $clock $means $targets $largest]
+                && ![feed_memory_clock $buffer $pin $port_candidate $clock $means $targets $largest]} {
                 error "clock tree: no tree net clocks $pin early enough"
             }
             incr refed
