@@ -301,7 +301,7 @@ ci-sources-top:
 	signoff run signoff/qer_top.toml --only lock,design,bench,coverage,mutants --out $(CI_OUT)/qer_top.sources
 
 ci-sources-slice:
-	signoff run signoff/qer_slice.toml --only lock,design,bench,mutants --out $(CI_OUT)/qer_slice.sources
+	signoff run signoff/qer_slice.toml --only lock,design,bench,coverage,mutants --out $(CI_OUT)/qer_slice.sources
 
 ci-floorplan: $(SLICE)/place.odb
 	python3 scripts/check_floorplan.py $(SLICE)/place.def
