@@ -26,7 +26,15 @@ module qer_report_hop
   // towards the east end
   output logic                        out_valid,
   input  logic                        out_ready,
-  output logic [REPORT_BITS-1:0]      out_data
+  output logic [REPORT_BITS-1:0]      out_data,
+
+  // transfer notices from the east end: the slice of a report transferred on
+  // rpt_data, passed on west and handed to the slice that sent it
+  input  logic                        done_valid,
+  input  logic [2:0]                  done_slice,
+  output logic                        done_west_valid,
+  output logic [2:0]                  done_west_slice,
+  output logic                        local_done [2]
 );
 
   // Take the reset one register further west. While this hop is in reset it
@@ -106,6 +114,20 @@ module qer_report_hop
     end else if (out_valid && out_ready) begin
       last_q <= grant[0] ? 2'd0 : (grant[1] ? 2'd1 : 2'd2);
     end
+  end
+
+  // Transfer notices, one register a hop
+  always_ff @(posedge clk) begin
+    if (!rst_q) begin
+      done_west_valid <= 1'b0;
+      local_done[0] <= 1'b0;
+      local_done[1] <= 1'b0;
+    end else begin
+      done_west_valid <= done_valid && done_slice < 3'(FIRST_SLICE);
+      local_done[0] <= done_valid && done_slice == 3'(FIRST_SLICE);
+      local_done[1] <= done_valid && done_slice == 3'(FIRST_SLICE + 1);
+    end
+    done_west_slice <= done_slice;
   end
 
   // Offer the granted head

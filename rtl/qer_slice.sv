@@ -35,6 +35,7 @@ module qer_slice
   // reports
   output logic                        rpt_valid,
   input  logic                        rpt_ready,
+  input  logic                        rpt_done,
   output logic [1:0]                  rpt_reason,
   output logic [LOCAL_INDEX_BITS-1:0] rpt_index,
   output logic [BYTE_COUNT_BITS-1:0]  rpt_bytes,
@@ -489,6 +490,18 @@ module qer_slice
   // Reports
   logic owed0;
   logic owed1;
+  logic named0;
+  logic named1;
+  logic rpt_done_q;
+
+  // The transfer notice comes from the top's report chain, one register in
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      rpt_done_q <= 1'b0;
+    end else begin
+      rpt_done_q <= rpt_done;
+    end
+  end
 
   // Query the owed flags of a lookup's two rows, or of a move's source
   logic [7:0] query_row0;
@@ -510,8 +523,11 @@ module qer_slice
     .query_row1   (query_row1),
     .query_owed0  (owed0),
     .query_owed1  (owed1),
+    .query_named0 (named0),
+    .query_named1 (named1),
     .rpt_valid    (rpt_valid),
     .rpt_ready    (rpt_ready),
+    .rpt_done     (rpt_done_q),
     .rpt_reason   (rpt_reason),
     .rpt_index    (rpt_index),
     .rpt_bytes    (rpt_bytes)
@@ -524,8 +540,8 @@ module qer_slice
     result = '0;
     if (g_word[11].lookup) begin
       result = g_word[11].aux;
-      result[2] = owed0;
-      result[5] = owed1;
+      result[2] = named0;
+      result[5] = named1;
     end else if (g_word[11].read) begin
       case (g_word[11].word)
         2'd2: result = {tokens11, g_word[11].stamp};

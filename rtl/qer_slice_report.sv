@@ -1,4 +1,4 @@
-// Report-owed flags and report queue
+// Report-owed flags, report queue and the record of reports sent but not yet transferred
 
 module qer_slice_report
   import qer_pkg::*;
@@ -24,8 +24,15 @@ module qer_slice_report
   output logic                        query_owed0,
   output logic                        query_owed1,
 
+  // the same two rows are named by a report still inside the block: owed,
+  // queued, or sent and not yet transferred on rpt_data
+  output logic                        query_named0,
+  output logic                        query_named1,
+
   output logic                        rpt_valid,
   input  logic                        rpt_ready,
+  // one report of this slice was transferred on rpt_data, oldest first
+  input  logic                        rpt_done,
   output logic [1:0]                  rpt_reason,
   output logic [LOCAL_INDEX_BITS-1:0] rpt_index,
   output logic [BYTE_COUNT_BITS-1:0]  rpt_bytes
@@ -35,6 +42,7 @@ module qer_slice_report
   localparam int GROUP_SIZE = SLICE_SESSIONS / GROUPS;
   localparam int GROUP_BITS = $clog2(GROUP_SIZE);
   localparam int ENTRY_BITS = 2 + LOCAL_INDEX_BITS + BYTE_COUNT_BITS;
+  localparam int SENT_BITS = $clog2(REPORT_SENT_DEPTH);
 
   logic [SLICE_SESSIONS-1:0] owed;
 
@@ -157,7 +165,7 @@ module qer_slice_report
   assign push = (cross_valid && room) || refill;
   assign pushed = cross_valid ? {cross_reason, write_index, cross_bytes}
                               : {REASON_DEFERRED, candidate, BYTE_COUNT_BITS'(0)};
-  assign pop = entry_valid[0] && rpt_ready;
+  assign pop = rpt_valid && rpt_ready;
 
   logic [ENTRY_BITS-1:0]         shifted [REPORT_QUEUE_DEPTH];
   logic [REPORT_QUEUE_DEPTH-1:0] shifted_valid;
@@ -195,7 +203,72 @@ module qer_slice_report
     end
   end
 
-  assign rpt_valid = entry_valid[0];
+  // Reports sent and not yet transferred, in the order sent. The head is
+  // offered only while the record has room, so once raised it stays up
+  // until taken: the record only gains room before the transfer.
+  logic [LOCAL_INDEX_BITS-1:0] sent_index [REPORT_SENT_DEPTH];
+  logic [REPORT_SENT_DEPTH-1:0] sent_valid;
+  logic [SENT_BITS-1:0]         sent_write;
+  logic [SENT_BITS-1:0]         sent_read;
+
+  assign rpt_valid = entry_valid[0] && !sent_valid[sent_write];
   assign {rpt_reason, rpt_index, rpt_bytes} = entry[0];
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      sent_write <= '0;
+      sent_read <= '0;
+    end else begin
+      if (pop) begin
+        sent_write <= sent_write + SENT_BITS'(1);
+      end
+      if (rpt_done) begin
+        sent_read <= sent_read + SENT_BITS'(1);
+      end
+    end
+  end
+
+  for (genvar position = 0; position < REPORT_SENT_DEPTH; position++) begin : g_sent
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        sent_valid[position] <= 1'b0;
+      end else if (pop && sent_write == SENT_BITS'(position)) begin
+        sent_valid[position] <= 1'b1;
+      end else if (rpt_done && sent_read == SENT_BITS'(position)) begin
+        sent_valid[position] <= 1'b0;
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (pop && sent_write == SENT_BITS'(position)) begin
+        sent_index[position] <= rpt_index;
+      end
+    end
+  end
+
+  // A row is named while its owed flag is set, a queued report names it or
+  // a sent report not yet transferred names it
+  function automatic logic named(logic [LOCAL_INDEX_BITS-1:0] local_index, logic owed_flag,
+                                 logic [REPORT_QUEUE_DEPTH-1:0] queued_valid,
+                                 logic [ENTRY_BITS-1:0] queued [REPORT_QUEUE_DEPTH],
+                                 logic [REPORT_SENT_DEPTH-1:0] record_valid,
+                                 logic [LOCAL_INDEX_BITS-1:0] record [REPORT_SENT_DEPTH]);
+    logic found;
+    found = owed_flag;
+    for (int position = 0; position < REPORT_QUEUE_DEPTH; position++) begin
+      if (queued_valid[position] && queued[position][BYTE_COUNT_BITS +: LOCAL_INDEX_BITS] == local_index) begin
+        found = 1'b1;
+      end
+    end
+    for (int position = 0; position < REPORT_SENT_DEPTH; position++) begin
+      if (record_valid[position] && record[position] == local_index) begin
+        found = 1'b1;
+      end
+    end
+    return found;
+  endfunction
+
+  assign query_named0 = named({1'b0, query_row0}, query_owed0, entry_valid, entry, sent_valid, sent_index);
+  assign query_named1 = named({1'b1, query_row1}, query_owed1, entry_valid, entry, sent_valid, sent_index);
 
 endmodule

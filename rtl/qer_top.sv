@@ -259,6 +259,7 @@ module qer_top
   logic [AGG_SEL_BITS-1:0]     out_agg [SLICES];
   logic                        slice_rpt_valid [SLICES];
   logic                        slice_rpt_ready [SLICES];
+  logic                        slice_rpt_done [SLICES];
   logic [1:0]                  slice_rpt_reason [SLICES];
   logic [LOCAL_INDEX_BITS-1:0] slice_rpt_index [SLICES];
   logic [BYTE_COUNT_BITS-1:0]  slice_rpt_bytes [SLICES];
@@ -290,6 +291,7 @@ module qer_top
     .out_agg       (out_agg[0]),
     .rpt_valid     (slice_rpt_valid[0]),
     .rpt_ready     (slice_rpt_ready[0]),
+    .rpt_done      (slice_rpt_done[0]),
     .rpt_reason    (slice_rpt_reason[0]),
     .rpt_index     (slice_rpt_index[0]),
     .rpt_bytes     (slice_rpt_bytes[0]),
@@ -323,6 +325,7 @@ module qer_top
     .out_agg       (out_agg[1]),
     .rpt_valid     (slice_rpt_valid[1]),
     .rpt_ready     (slice_rpt_ready[1]),
+    .rpt_done      (slice_rpt_done[1]),
     .rpt_reason    (slice_rpt_reason[1]),
     .rpt_index     (slice_rpt_index[1]),
     .rpt_bytes     (slice_rpt_bytes[1]),
@@ -356,6 +359,7 @@ module qer_top
     .out_agg       (out_agg[2]),
     .rpt_valid     (slice_rpt_valid[2]),
     .rpt_ready     (slice_rpt_ready[2]),
+    .rpt_done      (slice_rpt_done[2]),
     .rpt_reason    (slice_rpt_reason[2]),
     .rpt_index     (slice_rpt_index[2]),
     .rpt_bytes     (slice_rpt_bytes[2]),
@@ -389,6 +393,7 @@ module qer_top
     .out_agg       (out_agg[3]),
     .rpt_valid     (slice_rpt_valid[3]),
     .rpt_ready     (slice_rpt_ready[3]),
+    .rpt_done      (slice_rpt_done[3]),
     .rpt_reason    (slice_rpt_reason[3]),
     .rpt_index     (slice_rpt_index[3]),
     .rpt_bytes     (slice_rpt_bytes[3]),
@@ -422,6 +427,7 @@ module qer_top
     .out_agg       (out_agg[4]),
     .rpt_valid     (slice_rpt_valid[4]),
     .rpt_ready     (slice_rpt_ready[4]),
+    .rpt_done      (slice_rpt_done[4]),
     .rpt_reason    (slice_rpt_reason[4]),
     .rpt_index     (slice_rpt_index[4]),
     .rpt_bytes     (slice_rpt_bytes[4]),
@@ -455,6 +461,7 @@ module qer_top
     .out_agg       (out_agg[5]),
     .rpt_valid     (slice_rpt_valid[5]),
     .rpt_ready     (slice_rpt_ready[5]),
+    .rpt_done      (slice_rpt_done[5]),
     .rpt_reason    (slice_rpt_reason[5]),
     .rpt_index     (slice_rpt_index[5]),
     .rpt_bytes     (slice_rpt_bytes[5]),
@@ -488,6 +495,7 @@ module qer_top
     .out_agg       (out_agg[6]),
     .rpt_valid     (slice_rpt_valid[6]),
     .rpt_ready     (slice_rpt_ready[6]),
+    .rpt_done      (slice_rpt_done[6]),
     .rpt_reason    (slice_rpt_reason[6]),
     .rpt_index     (slice_rpt_index[6]),
     .rpt_bytes     (slice_rpt_bytes[6]),
@@ -521,6 +529,7 @@ module qer_top
     .out_agg       (out_agg[7]),
     .rpt_valid     (slice_rpt_valid[7]),
     .rpt_ready     (slice_rpt_ready[7]),
+    .rpt_done      (slice_rpt_done[7]),
     .rpt_reason    (slice_rpt_reason[7]),
     .rpt_index     (slice_rpt_index[7]),
     .rpt_bytes     (slice_rpt_bytes[7]),
@@ -667,6 +676,8 @@ module qer_top
   logic                   report_valid [REPORT_HOPS];
   logic                   report_ready [REPORT_HOPS];
   logic [REPORT_BITS-1:0] report_data [REPORT_HOPS];
+  logic                   done_valid [REPORT_HOPS+1];
+  logic [2:0]             done_slice [REPORT_HOPS+1];
 
   assign report_rst_n[REPORT_HOPS] = east_rst_n;
 
@@ -702,7 +713,12 @@ module qer_top
       .local_bytes  ('{slice_rpt_bytes[2*hop], slice_rpt_bytes[2*hop+1]}),
       .out_valid    (report_valid[hop]),
       .out_ready    (report_ready[hop]),
-      .out_data     (report_data[hop])
+      .out_data     (report_data[hop]),
+      .done_valid      (done_valid[hop+1]),
+      .done_slice      (done_slice[hop+1]),
+      .done_west_valid (done_valid[hop]),
+      .done_west_slice (done_slice[hop]),
+      .local_done      ('{slice_rpt_done[2*hop], slice_rpt_done[2*hop+1]})
     );
   end
 
@@ -726,6 +742,21 @@ module qer_top
 
   assign rpt_valid = report_out_valid & report_port_rst_n;
   assign rpt_data = {report_out_data[53:52], 2'd0, report_out_data[51:40], 8'd0, report_out_data[39:0]};
+
+  // Each transfer on rpt_data goes back west as a notice to the slice that
+  // sent the report, which then frees the report's row
+  always_ff @(posedge clk) begin
+    if (!east_rst_n) begin
+      done_valid[REPORT_HOPS] <= 1'b0;
+    end else begin
+      done_valid[REPORT_HOPS] <= rpt_valid && rpt_ready;
+    end
+    done_slice[REPORT_HOPS] <= report_out_data[51:49];
+  end
+
+  logic unused_done;
+
+  assign unused_done = ^{done_valid[0], done_slice[0]};
 
   // Register port: command engine on clk, handshake on clk_cfg
   logic        request;
