@@ -50,6 +50,7 @@
       "+test=reset_core",
       "+test=reset_cfg",
       "+test=meters",
+      "+test=reuse",
       "+test=random +seed=1"
     ]
   },

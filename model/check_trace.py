@@ -2,6 +2,7 @@
 # Testbench trace replay
 
 import argparse
+import bisect
 import re
 import sys
 from pathlib import Path
@@ -15,12 +16,13 @@ LATENCY = 17
 TRACE = re.compile(r"^T (\d+) ([A-Z])((?: \S+)*)$")
 OTHER = re.compile(r"^(qer_tb: .*|FIGURE \S+ \S+|BENCH PASS|BENCH FAIL.*|- .*|)$")
 
+# A command record may end with the edges at which cfg_req rose and cfg_ack rose
 FIELDS = {
     "A": 1,
     "D": 5,
     "V": 2,
     "L": 1,
-    "C": 6,
+    "C": (6, 8),
     "S": 3,
     "E": 2,
     "K": 0,
@@ -40,13 +42,29 @@ class Replay:
         self.commands = {}
         self.counts = {kind: 0 for kind in FIELDS}
         self.ended = False
+        self.reports = []
 
     def error(self, line_number, text):
         self.errors += 1
         if self.errors <= self.limit:
             print("check_trace: line %d: %s" % (line_number, text))
 
+    def later_reports(self, line_number, acknowledge_edge):
+        """Indices of the reports listed after a line that were transferred by the acknowledge."""
+        start = bisect.bisect_right(self.reports, (line_number, float("inf")))
+        return [index for _, cycle, index in self.reports[start:] if cycle <= acknowledge_edge]
+
     def run(self, lines):
+        # list the reports first, so that a command can see those that follow its lookup slot
+        for line_number, line in enumerate(lines, 1):
+            match = TRACE.match(line.rstrip("\n"))
+            if match and match.group(2) == "R":
+                try:
+                    word = int(match.group(3).split()[0], 16)
+                except (ValueError, IndexError):
+                    continue
+                self.reports.append((line_number, int(match.group(1)), (word >> 48) & 0xFFF))
+
         for line_number, line in enumerate(lines, 1):
             line = line.rstrip("\n")
             match = TRACE.match(line)
@@ -60,8 +78,10 @@ class Replay:
             if kind not in FIELDS:
                 self.error(line_number, "unknown record %s: %r" % (kind, line))
                 continue
-            if len(fields) != FIELDS[kind]:
-                self.error(line_number, "record %s needs %d fields: %r" % (kind, FIELDS[kind], line))
+            sizes = FIELDS[kind] if isinstance(FIELDS[kind], tuple) else (FIELDS[kind],)
+            if len(fields) not in sizes:
+                wanted = " or ".join(str(size) for size in sizes)
+                self.error(line_number, "record %s needs %s fields: %r" % (kind, wanted, line))
                 continue
             if self.ended:
                 self.error(line_number, "record after the end of the trace")
@@ -113,11 +133,16 @@ class Replay:
             data = int(fields[3], 16)
             status = int(fields[4], 16)
             result = int(fields[5], 16)
-            entry = {"op": op, "cmd": cmd, "data": data, "result": result, "slots": 0, "done": False}
+            request_edge = None
+            later = ()
+            if len(fields) == 8:
+                request_edge = int(fields[6])
+                later = self.later_reports(line_number, int(fields[7]))
+            # a command whose status the model refuses is reported once, and its slots are not checked
+            entry = {"op": op, "cmd": cmd, "data": data, "result": result, "slots": 0, "done": True, "plan": None}
             self.commands[number] = entry
-            entry["plan"] = model.plan(op, cmd, data, status)
-            if entry["plan"].effect_slot == 0:
-                entry["done"] = True
+            entry["plan"] = model.plan(op, cmd, data, status, request_edge, later)
+            entry["done"] = entry["plan"].effect_slot == 0
         elif kind == "S":
             number = int(fields[0])
             slot = int(fields[1])
@@ -129,7 +154,7 @@ class Replay:
             if slot != entry["slots"]:
                 raise ModelError("command %d slot %d out of order" % (number, slot))
             plan = entry["plan"]
-            if slot == plan.effect_slot:
+            if plan is not None and slot == plan.effect_slot:
                 entry["done"] = True
                 expected = model.apply(plan, entry["cmd"], entry["data"], stamp)
                 if expected is not None and expected != entry["result"]:
@@ -145,6 +170,8 @@ class Replay:
             plan = entry["plan"]
             if slots != entry["slots"]:
                 raise ModelError("command %d counted %d slots, listed %d" % (number, slots, entry["slots"]))
+            if plan is None:
+                return
             if plan.exact and slots != plan.max_slots:
                 raise ModelError("command %d took %d slots, expected %d" % (number, slots, plan.max_slots))
             if not plan.exact and slots > plan.max_slots:
@@ -156,7 +183,7 @@ class Replay:
         elif kind == "H":
             model.half(int(fields[0]))
         elif kind == "R":
-            model.report(int(fields[0], 16))
+            model.report(int(fields[0], 16), cycle)
         elif kind == "X":
             self.descriptors.clear()
             self.commands.clear()

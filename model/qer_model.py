@@ -37,6 +37,11 @@ REASON_INSTALLED = 3
 
 STATUS_NAMES = ["OK", "FULL", "ABSENT", "BUSY", "POLICY", "TAKEN", "ILLEGAL"]
 
+# How a row stands for a command's lookup
+ROW_FREE = 0
+ROW_EITHER = 1
+ROW_NAMED = 2
+
 
 class ModelError(Exception):
     pass
@@ -140,6 +145,8 @@ class Crossing:
     reason: int
     byte_count: int
     indices: set
+    key: int = None
+    transfer_edge: int = None
 
 
 @dataclass
@@ -173,6 +180,7 @@ class Enforcer:
         self.rows = [Row() for _ in range(SLICES * 2 * ROWS)]
         self.meters = [Meter() for _ in range(self.num_agg)]
         self.crossings = []
+        self.retired = []
         self.crossing_sequence = 0
         self.last_direct = [-1] * SLICES
 
@@ -213,8 +221,10 @@ class Enforcer:
         row.idle[stamp >> HALF_BIT] = 1
 
     def raise_report(self, index, reason, byte_count):
+        policy = self.rows[index].policy
+        key = policy.key if policy is not None else None
         self.crossings.append(
-            Crossing(self.crossing_sequence, index >> 9, index, reason, byte_count, {index})
+            Crossing(self.crossing_sequence, index >> 9, index, reason, byte_count, {index}, key)
         )
         self.crossing_sequence += 1
 
@@ -263,8 +273,14 @@ class Enforcer:
         return (code << 30) | (aggregate_drop << 28) | (index << 16) | tag
 
     # reports
-    def report(self, word):
-        """Match one report leaving the block against what is owed; raise on a mismatch."""
+    def retire(self, crossing, edge):
+        crossing.transfer_edge = edge
+        self.crossings.remove(crossing)
+        self.retired.append(crossing)
+        return crossing
+
+    def report(self, word, edge=None):
+        """Match one report leaving the block against what is owed and return its crossing; raise on a mismatch."""
         reason = (word >> 62) & 3
         index = (word >> 48) & 0xFFF
         byte_count = word & BYTE_MASK
@@ -277,26 +293,55 @@ class Enforcer:
                     if crossing.sequence < self.last_direct[slice_number]:
                         raise ModelError("report %016x left its slice out of order" % word)
                     self.last_direct[slice_number] = crossing.sequence
-                    self.crossings.remove(crossing)
-                    return
+                    return self.retire(crossing, edge)
         elif reason == REASON_DEFERRED:
             if byte_count != 0:
                 raise ModelError("deferred report %016x carries a byte count" % word)
             for crossing in self.crossings:
                 if index in crossing.indices:
-                    self.crossings.remove(crossing)
-                    return
+                    return self.retire(crossing, edge)
         raise ModelError("report %016x matches no crossing" % word)
 
-    def maybe_owed(self, index):
-        return any(index in crossing.indices for crossing in self.crossings)
+    def row_naming(self, index, request_edge=None, later=()):
+        """How the reports still in the block name a row for a command's lookup.
+
+        A report with one possible index that has not been transferred by the
+        acknowledge blocks its row. `later` lists the indices of the reports
+        transferred between the lookup slot and the acknowledge, each of which
+        may be one of them. A report whose index a MOVE left in doubt, or one
+        transferred after cfg_req rose (request_edge), may block the row or not.
+        """
+        definite = sum(1 for c in self.crossings if c.indices == {index})
+        doubtful = sum(1 for c in self.crossings if index in c.indices and len(c.indices) > 1)
+        if request_edge is not None:
+            doubtful += sum(
+                1 for c in self.retired if c.transfer_edge is not None and c.transfer_edge >= request_edge
+                and index in c.indices
+            )
+        if definite > sum(1 for named in later if named == index):
+            return ROW_NAMED
+        if definite + doubtful:
+            return ROW_EITHER
+        return ROW_FREE
 
     # table commands
-    def plan(self, op, cmd, data, status_word):
-        """Check a command's status against the table and return what it does."""
+    def plan(self, op, cmd, data, status_word, request_edge=None, later=()):
+        """Check a command's status against the table and return what it does.
+
+        request_edge is the core edge at which cfg_req rose for the command, and
+        later the indices of the reports transferred after its lookup slot and
+        no later than its acknowledge. Without request_edge every report that
+        has left counts as transferred before the command.
+        """
         status = status_word & 0xF
         updated = (status_word >> 4) & 1
         index = (status_word >> 16) & 0xFFF
+
+        # drop reports that no later command can count
+        self.retired = [
+            c for c in self.retired
+            if request_edge is not None and c.transfer_edge is not None and c.transfer_edge >= request_edge
+        ]
 
         def fail(expected):
             raise ModelError(
@@ -324,21 +369,30 @@ class Enforcer:
             outcomes = set()
             candidates = candidate_indices(policy.key)
             taken = [self.rows[c].policy is not None and self.rows[c].policy.valid for c in candidates]
-            for owed_mask in range(4):
-                owed = [(owed_mask >> way) & 1 for way in range(2)]
-                if any(owed[way] and (taken[way] or not self.maybe_owed(candidates[way])) for way in range(2)):
+            naming = [
+                ROW_FREE if taken[way] else self.row_naming(candidates[way], request_edge, later) for way in range(2)
+            ]
+
+            # try every naming that the window leaves open
+            for named_mask in range(4):
+                named = [(named_mask >> way) & 1 for way in range(2)]
+                if any(named[way] and naming[way] == ROW_FREE for way in range(2)):
                     continue
-                free = [way for way in range(2) if not taken[way] and not owed[way]]
+                if any(not named[way] and naming[way] == ROW_NAMED for way in range(2)):
+                    continue
+                free = [way for way in range(2) if not taken[way] and not named[way]]
                 if free:
                     outcomes.add((OK, candidates[free[0]]))
-                elif any(owed):
-                    outcomes.add((BUSY, None))
+                elif any(named):
+                    outcomes.add((BUSY, candidates[0] if named[0] else candidates[1]))
                 else:
                     outcomes.add((FULL, None))
             if status == OK and (OK, index) in outcomes:
                 return require(OK, "init", 2, 2, True, index, index, 0)
-            if status in (BUSY, FULL) and (status, None) in outcomes:
-                return require(status, "none", 0, 1, True)
+            if status == BUSY and (BUSY, index) in outcomes:
+                return require(BUSY, "none", 0, 1, True, 0, index)
+            if status == FULL and (FULL, None) in outcomes:
+                return require(FULL, "none", 0, 1, True)
             fail(" or ".join(sorted("%s %03x" % (STATUS_NAMES[s], i or 0) for s, i in outcomes)))
 
         if op == OP_REMOVE:
@@ -363,8 +417,9 @@ class Enforcer:
             row = self.rows[destination]
             if row.policy is not None and row.policy.valid:
                 return require(TAKEN, "none", 0, 1, True)
-            if status == BUSY and self.maybe_owed(destination):
-                return require(BUSY, "none", 0, 1, True)
+            naming = self.row_naming(destination, request_edge, later)
+            if naming == ROW_NAMED or (naming == ROW_EITHER and status == BUSY):
+                return require(BUSY, "none", 0, 1, True, 0, destination)
             plan = require(OK, "move", 4, 4, True, destination, destination)
             plan.source = found
             return plan

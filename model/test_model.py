@@ -14,8 +14,8 @@ def status_word(code, index=0, updated=0):
     return code | (updated << 4) | (index << 16)
 
 
-def command(model, op, cmd, data, status, stamp):
-    plan = model.plan(op, cmd, data, status)
+def command(model, op, cmd, data, status, stamp, request_edge=None, later=()):
+    plan = model.plan(op, cmd, data, status, request_edge, later)
     if plan.effect_slot:
         return model.apply(plan, cmd, data, stamp)
     return None
@@ -303,12 +303,118 @@ def test_install_full_and_busy():
         model.plan(m.OP_INSTALL, m.OP_INSTALL, policy.word(), status_word(m.OK, m.candidate_indices(target)[0]))
     command(model, m.OP_INSTALL, m.OP_INSTALL, policy.word(), status_word(m.FULL), 0)
 
-    model.raise_report(m.candidate_indices(target)[0], m.REASON_CROSSED, 70000)
+    row = m.candidate_indices(target)[0]
+    model.raise_report(row, m.REASON_CROSSED, 70000)
     remove = m.Policy(key=way0).word()
-    command(model, m.OP_REMOVE, m.OP_REMOVE, remove, status_word(m.OK, m.candidate_indices(target)[0]), 1)
-    command(model, m.OP_INSTALL, m.OP_INSTALL, policy.word(), status_word(m.BUSY), 2)
-    command(model, m.OP_INSTALL, m.OP_INSTALL, policy.word(), status_word(m.OK, m.candidate_indices(target)[0]), 3)
-    assert model.find(target) == m.candidate_indices(target)[0]
+    command(model, m.OP_REMOVE, m.OP_REMOVE, remove, status_word(m.OK, row), 1, 10)
+    command(model, m.OP_INSTALL, m.OP_INSTALL, policy.word(), status_word(m.BUSY, row), 2, 20)
+    with pytest.raises(m.ModelError):
+        model.plan(m.OP_INSTALL, m.OP_INSTALL, policy.word(), status_word(m.OK, row), 30)
+    with pytest.raises(m.ModelError):
+        model.plan(m.OP_INSTALL, m.OP_INSTALL, policy.word(), status_word(m.BUSY, m.candidate_indices(target)[1]), 30)
+    model.report((m.REASON_CROSSED << 62) | (row << 48) | 70000, 40)
+    with pytest.raises(m.ModelError):
+        model.plan(m.OP_INSTALL, m.OP_INSTALL, policy.word(), status_word(m.BUSY, row), 41)
+    command(model, m.OP_INSTALL, m.OP_INSTALL, policy.word(), status_word(m.OK, row), 3, 41)
+    assert model.find(target) == row
+
+
+# rows named by reports inside the block
+def named_row_setup():
+    """A session with TH = 1 at its way-0 row, crossed and removed, and a key whose way-1 row is taken."""
+    model = m.Enforcer()
+    crosser = 0x9001
+    slice_number, row0, row1 = m.key_hash(crosser)
+    row = m.session_index(slice_number, 0, row0)
+    install(model, m.Policy(key=crosser, cir=1 << 20, pir=1 << 20, cbs=8191, pbs=8191, th=1), 0, way=0)
+    newcomer = next(keys_where(lambda k: k != crosser and m.key_hash(k)[:2] == (slice_number, row0), 0x10000))
+    blocker_row = m.candidate_indices(newcomer)[1]
+    blocker = next(keys_where(lambda k: m.key_hash(k)[0] == slice_number and m.key_hash(k)[2] == blocker_row & 0xFF
+                              and m.candidate_indices(k)[0] != row, 0x20000))
+    install(model, m.Policy(key=blocker, cir=1, pir=1), 0)
+    cmd = m.OP_MOVE | (1 << 3)
+    command(model, m.OP_MOVE, cmd, m.Policy(key=blocker).word(), status_word(m.OK, blocker_row), 0)
+    model.descriptor(crosser, 65535, 0, 0)
+    model.descriptor(crosser, 65535, 1, 0)
+    return model, crosser, newcomer, row
+
+
+def test_queued_report_blocks_its_row_until_transferred():
+    model, crosser, newcomer, row = named_row_setup()
+    word = m.Policy(key=newcomer, cir=1, pir=1).word()
+    command(model, m.OP_REMOVE, m.OP_REMOVE, m.Policy(key=crosser).word(), status_word(m.OK, row), 1, 100)
+    for status in (status_word(m.OK, row), status_word(m.FULL), status_word(m.BUSY)):
+        with pytest.raises(m.ModelError):
+            model.plan(m.OP_INSTALL, m.OP_INSTALL, word, status, 200)
+    model.plan(m.OP_INSTALL, m.OP_INSTALL, word, status_word(m.BUSY, row), 200)
+
+
+def test_report_transferred_inside_the_window_counts_either_way():
+    model, crosser, newcomer, row = named_row_setup()
+    word = m.Policy(key=newcomer, cir=1, pir=1).word()
+    report = (m.REASON_CROSSED << 62) | (row << 48) | 131070
+    command(model, m.OP_REMOVE, m.OP_REMOVE, m.Policy(key=crosser).word(), status_word(m.OK, row), 1, 100)
+
+    # transferred between the lookup slot and the acknowledge
+    model.plan(m.OP_INSTALL, m.OP_INSTALL, word, status_word(m.BUSY, row), 200, [row])
+    model.plan(m.OP_INSTALL, m.OP_INSTALL, word, status_word(m.OK, row), 200, [row])
+    with pytest.raises(m.ModelError):
+        model.plan(m.OP_INSTALL, m.OP_INSTALL, word, status_word(m.OK, row), 200, [row + 1])
+
+    # transferred after cfg_req rose, before the lookup slot
+    model.report(report, 250)
+    model.plan(m.OP_INSTALL, m.OP_INSTALL, word, status_word(m.BUSY, row), 240)
+    command(model, m.OP_INSTALL, m.OP_INSTALL, word, status_word(m.OK, row), 2, 245)
+    assert model.find(newcomer) == row
+
+
+def test_report_transferred_before_the_request_frees_the_row():
+    model, crosser, newcomer, row = named_row_setup()
+    word = m.Policy(key=newcomer, cir=1, pir=1).word()
+    command(model, m.OP_REMOVE, m.OP_REMOVE, m.Policy(key=crosser).word(), status_word(m.OK, row), 1, 100)
+    assert model.report((m.REASON_CROSSED << 62) | (row << 48) | 131070, 150).key == crosser
+    with pytest.raises(m.ModelError):
+        model.plan(m.OP_INSTALL, m.OP_INSTALL, word, status_word(m.BUSY, row), 151)
+    command(model, m.OP_INSTALL, m.OP_INSTALL, word, status_word(m.OK, row), 2, 151)
+
+
+def test_row_left_by_a_move_may_still_be_named():
+    model, crosser, newcomer, row = named_row_setup()
+    word = m.Policy(key=newcomer, cir=1, pir=1).word()
+    destination = m.candidate_indices(crosser)[1]
+    cmd = m.OP_MOVE | (1 << 3)
+    command(model, m.OP_MOVE, cmd, m.Policy(key=crosser).word(), status_word(m.OK, destination), 1, 100)
+
+    # queued before the move it names the old row, owed it moved with the session
+    model.plan(m.OP_INSTALL, m.OP_INSTALL, word, status_word(m.BUSY, row), 200)
+    model.plan(m.OP_INSTALL, m.OP_INSTALL, word, status_word(m.OK, row), 200)
+
+
+def test_busy_names_the_way0_row_when_both_refuse():
+    model = m.Enforcer()
+    target = 0xA001
+    rows = m.candidate_indices(target)
+    model.raise_report(rows[0], m.REASON_DEFERRED, 0)
+    model.raise_report(rows[1], m.REASON_DEFERRED, 0)
+    word = m.Policy(key=target, cir=1, pir=1).word()
+    with pytest.raises(m.ModelError):
+        model.plan(m.OP_INSTALL, m.OP_INSTALL, word, status_word(m.BUSY, rows[1]), 10)
+    model.plan(m.OP_INSTALL, m.OP_INSTALL, word, status_word(m.BUSY, rows[0]), 10)
+
+
+def test_move_into_a_named_row_is_busy():
+    model = m.Enforcer()
+    key = 0xB001
+    rows = m.candidate_indices(key)
+    install(model, m.Policy(key=key, cir=1, pir=1), 0, way=0)
+    model.raise_report(rows[1], m.REASON_DEFERRED, 0)
+    word = m.Policy(key=key).word()
+    cmd = m.OP_MOVE | (1 << 3)
+    with pytest.raises(m.ModelError):
+        model.plan(m.OP_MOVE, cmd, word, status_word(m.OK, rows[1]), 10)
+    with pytest.raises(m.ModelError):
+        model.plan(m.OP_MOVE, cmd, word, status_word(m.BUSY, rows[0]), 10)
+    model.plan(m.OP_MOVE, cmd, word, status_word(m.BUSY, rows[1]), 10)
 
 
 def test_move_carries_state():
@@ -400,3 +506,12 @@ def test_unparsed_and_truncated_traces_are_rejected():
     assert replay(lines[:10] + ["garbage"] + lines[10:]) == 1
     ends = [i for i, line in enumerate(lines) if line.endswith(" Z")]
     assert replay(lines[: ends[0]]) == 1
+
+
+def test_trace_lists_reports_up_to_the_acknowledge():
+    import check_trace
+
+    run = check_trace.Replay(limit=0)
+    run.run(["T 1 A 24", "T 5 R 4615000000000001", "T 9 K", "T 12 R 4616000000000001", "T 30 R 4617000000000001"])
+    assert run.later_reports(3, 20) == [0x616]
+    assert run.later_reports(3, 30) == [0x616, 0x617]

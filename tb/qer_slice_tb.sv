@@ -41,6 +41,7 @@ module qer_slice_tb;
   logic [5:0]  out_agg;
   logic        rpt_valid;
   logic        rpt_ready = 1;
+  logic        rpt_done = 0;
   logic [1:0]  rpt_reason;
   logic [8:0]  rpt_index;
   logic [39:0] rpt_bytes;
@@ -74,6 +75,7 @@ module qer_slice_tb;
     .out_agg       (out_agg),
     .rpt_valid     (rpt_valid),
     .rpt_ready     (rpt_ready),
+    .rpt_done      (rpt_done),
     .rpt_reason    (rpt_reason),
     .rpt_index     (rpt_index),
     .rpt_bytes     (rpt_bytes),
@@ -145,6 +147,10 @@ module qer_slice_tb;
   verdict_t  expect_verdict [RING];
   bit [63:0] expect_result [RING];
   bit [63:0] expect_mask [RING];
+  bit        expect_lookup [RING];
+  bit        expect_named [RING][2];
+  int        expect_send [RING][2];
+  int        expect_cycle [RING];
   int        results_seen = 0;
   int        verdicts_seen = 0;
   int        verdicts_by_code [3] = '{0, 0, 0};
@@ -165,13 +171,75 @@ module qer_slice_tb;
   bit [50:0] held_word;
   int        reports_seen = 0;
 
+  // report acknowledgements as the top gives them: one rpt_done pulse per
+  // send, in order, each after a random delay, or none while acks_held
+  localparam int SEND_LIMIT = 16;
+  localparam int ACK_SEEN_FROM = 3;
+  localparam int ACK_SEEN_TO = 8;
+  int ack_due [$];
+  int ack_shortest = 1;
+  int ack_longest = 12;
+  bit acks_held = 0;
+  int acks_given = 0;
+  int ack_cycle [int];
+
+  // sends not yet acknowledged, counted at the slice's own report port
+  int unacknowledged = 0;
+  int unacknowledged_peak = 0;
+
+  always @(posedge clk) begin
+    if (!rst_n) unacknowledged <= 0;
+    else unacknowledged <= unacknowledged + int'(rpt_valid === 1'b1 && rpt_ready) - int'(rpt_done);
+  end
+
+  always @(negedge clk) if (unacknowledged > unacknowledged_peak) unacknowledged_peak = unacknowledged;
+
+  acknowledged_send: assert property (@(posedge clk) disable iff (!rst_n) rpt_done |-> unacknowledged > 0)
+    else $error("rpt_done pulsed with no report sent and unacknowledged");
+
+  send_limit: assert property (@(posedge clk) disable iff (!rst_n)
+                               (rpt_valid && rpt_ready) |-> unacknowledged < SEND_LIMIT)
+    else $error("report sent with %0d sends unacknowledged", unacknowledged);
+
   // time base as the top would send it
   int now_stamp = 0;
   bit boundary_due = 0;
 
   function automatic void clear_expectations();
-    for (int slot = 0; slot < RING; slot++) expect_kind[slot] = NONE;
+    for (int slot = 0; slot < RING; slot++) begin
+      expect_kind[slot] = NONE;
+      expect_lookup[slot] = 0;
+    end
     word_cycles.delete();
+  endfunction
+
+  // Judge a named bit of a lookup that went in at cycle `when` (2 allows either value).
+  // A lookup reads the named state some cycles after it goes in, and a pulse of
+  // rpt_done takes effect a few cycles after it comes, in a cycle that the design
+  // chooses. A row that only sent reports name is therefore judged free when the
+  // last of them was acknowledged less than ACK_SEEN_FROM cycles after the lookup
+  // went in, named when that came more than ACK_SEEN_TO cycles after it or not yet,
+  // and either way in between.
+  function automatic int named_window(bit in_slice, int send, int when);
+    if (in_slice) return 1;
+    if (send < 0) return 0;
+    if (!ack_cycle.exists(send) || ack_cycle[send] > when + ACK_SEEN_TO) return 1;
+    if (ack_cycle[send] < when + ACK_SEEN_FROM) return 0;
+    return 2;
+  endfunction
+
+  // Schedule the rpt_done pulse of a send
+  function automatic void schedule_ack();
+    int due;
+    due = cycle + random_range(ack_shortest, ack_longest);
+    if (ack_due.size() > 0 && due <= ack_due[ack_due.size() - 1]) due = ack_due[ack_due.size() - 1] + 1;
+    ack_due.push_back(due);
+  endfunction
+
+  function automatic void forget_acks();
+    ack_due.delete();
+    ack_cycle.delete();
+    rpt_done = 0;
   endfunction
 
   // Measure the latency of the word that an answer belongs to
@@ -212,11 +280,20 @@ module qer_slice_tb;
 
     if (res_valid !== (kind == RESULT)) fail($sformatf("res_valid %b, expected %0d", res_valid, kind == RESULT));
     if (kind == RESULT && res_valid === 1'b1) begin
+      if (expect_lookup[slot]) begin
+        for (int way = 0; way < 2; way++) begin
+          int judged;
+          judged = named_window(expect_named[slot][way], expect_send[slot][way], expect_cycle[slot]);
+          expect_result[slot][2 + 3 * way] = judged == 1;
+          expect_mask[slot][2 + 3 * way] = judged != 2;
+        end
+      end
       if ((res_data & expect_mask[slot]) !== (expect_result[slot] & expect_mask[slot]))
         fail($sformatf("result %016x, expected %016x under mask %016x", res_data, expect_result[slot], expect_mask[slot]));
       last_result = res_data;
       results_seen++;
     end
+    expect_lookup[slot] = 0;
 
     // an offered report stays until it is taken
     if (report_held && (rpt_valid !== 1'b1 || {rpt_reason, rpt_index, rpt_bytes} !== held_word))
@@ -248,10 +325,36 @@ module qer_slice_tb;
   endfunction
 
   // End the current cycle and check the next one
+  // One process does the work of every cycle, because the simulator inlines
+  // a task at each of its call sites and tick() has thousands of them.
+  int ticks_asked = 0;
+  int ticks_done = 0;
+
   task automatic tick();
-    if (rpt_valid === 1'b1 && rpt_ready) take_report();
+    ticks_asked++;
+    wait (ticks_done == ticks_asked);
+  endtask
+
+  initial forever begin
+    wait (ticks_done < ticks_asked);
+
+    // take a report and an acknowledgement at the edge that ends this cycle
+    if (rpt_valid === 1'b1 && rpt_ready) begin
+      take_report();
+      model.sent(int'(rpt_index));
+      schedule_ack();
+    end
+    if (rpt_done) begin
+      int send;
+      send = model.acknowledge();
+      ack_cycle[send] = cycle;
+      if (ack_cycle.exists(send - 64)) ack_cycle.delete(send - 64);
+      acks_given++;
+    end
     report_held = rpt_valid === 1'b1 && !rpt_ready;
     held_word = {rpt_reason, rpt_index, rpt_bytes};
+
+    // check the next cycle and clear the word inputs
     @(negedge clk);
     cycle++;
     check_outputs();
@@ -259,7 +362,15 @@ module qer_slice_tb;
     in_cmd = 0;
     in_half_clear = 0;
     ctl_valid = 0;
-  endtask
+
+    // pulse rpt_done for the oldest send that is due
+    rpt_done = 0;
+    if (!acks_held && ack_due.size() > 0 && ack_due[0] <= cycle) begin
+      void'(ack_due.pop_front());
+      rpt_done = 1;
+    end
+    ticks_done++;
+  end
 
   // Every cycle carries the stamp and half, and a pending half boundary
   function automatic void apply_time();
@@ -325,6 +436,18 @@ module qer_slice_tb;
             3'(command.op)};
   endfunction
 
+  function automatic void expect_slot(int slot, slot_t command, bit [63:0] expected, bit [63:0] mask);
+    expect_kind[slot] = RESULT;
+    expect_result[slot] = expected;
+    expect_mask[slot] = mask;
+    expect_lookup[slot] = command.op == OP_LOOKUP;
+    expect_named[slot][0] = model.named_in_slice(command.row_a);
+    expect_named[slot][1] = model.named_in_slice(256 + command.row_b);
+    expect_send[slot][0] = model.last_send_naming(command.row_a);
+    expect_send[slot][1] = model.last_send_naming(256 + command.row_b);
+    expect_cycle[slot] = cycle;
+  endfunction
+
   task automatic run_slot(slot_t command, int row0, int row1, output bit [63:0] result);
     int slot;
     int target;
@@ -353,9 +476,7 @@ module qer_slice_tb;
     word_cycles.push_back(cycle);
     model.slot(command, now_stamp, expected, mask);
     slot = (cycle + LATENCY) % RING;
-    expect_kind[slot] = RESULT;
-    expect_result[slot] = expected;
-    expect_mask[slot] = mask;
+    expect_slot(slot, command, expected, mask);
     target = results_seen + 1;
     tick();
 
@@ -589,6 +710,7 @@ module qer_slice_tb;
     in_half_clear = 0;
     ctl_valid = 0;
     report_held = 0;
+    forget_acks();
     for (int count = 0; count < cycles_low; count++) begin
       @(negedge clk);
       cycle++;
@@ -626,12 +748,13 @@ module qer_slice_tb;
     taken_before = reports_seen;
     rpt_ready = 1;
     waited = 0;
-    while (model.next_report(next) && waited < DRAIN_LIMIT) begin
+    while ((model.next_report(next) || ack_due.size() > 0) && waited < DRAIN_LIMIT) begin
       idle_cycles(1);
       waited++;
     end
     idle_cycles(16);
     if (model.next_report(next)) fail($sformatf("%s: report %s never came", label, report_text(next)));
+    if (ack_due.size() > 0) fail($sformatf("%s: %0d sends never acknowledged", label, ack_due.size()));
     model.held = 0;
     note($sformatf("%s: %0d reports taken", label, reports_seen - taken_before));
   endtask
@@ -776,6 +899,17 @@ module qer_slice_tb;
     if (status != wanted) fail($sformatf("%s: status %0d, expected %0d", label, status, wanted));
   endtask
 
+  // A key of the given row whose row in the other way holds a session
+  function automatic bit [31:0] blocked_key(int index);
+    bit [31:0] key;
+    int way;
+    way = index >> 8;
+    do begin
+      key = key_for_row(way, index & 255);
+    end while (!model.valid_at((1 - way) * 256 + key_row(key, 1 - way)));
+    return key;
+  endfunction
+
   localparam int LATE_CROSSINGS = 12;
 
   task automatic run_reports();
@@ -783,19 +917,20 @@ module qer_slice_tb;
     int waited;
     int moved_from;
     int freed;
+    int held_back;
+    int queued_row;
     int raised;
     int merged;
     int removed;
     int status;
     bit [63:0] result;
     int fillers [4];
-    bit [31:0] blocked;
 
     set_time(10);
     idle_cycles(1);
     install_all("report");
 
-    // crossing order, with the row that a move will need among the first four
+    // crossing order, with the row that one move needs clear of reports and the row that another needs queued
     foreach (order[position]) order[position] = position;
     for (int position = SESSIONS - 1; position > 0; position--) begin
       int other;
@@ -806,13 +941,24 @@ module qer_slice_tb;
       order[other] = swap;
     end
     moved_from = -1;
-    for (int position = 4; position < SESSIONS && moved_from < 0; position++)
-      if (order[position] < 256) moved_from = order[position];
+    held_back = -1;
+    for (int position = 24; position < SESSIONS - LATE_CROSSINGS && held_back < 0; position++) begin
+      if (order[position] >= 256) continue;
+      if (moved_from < 0) moved_from = order[position];
+      else if (key_row(key_of(order[position]), 1) != key_row(key_of(moved_from), 1)) held_back = order[position];
+    end
     freed = 256 + key_row(key_of(moved_from), 1);
-    foreach (order[position]) begin
+    queued_row = 256 + key_row(key_of(held_back), 1);
+    for (int position = 0; position < SESSIONS; position++) begin
       if (order[position] == freed) begin
+        order[position] = order[SESSIONS - 1];
+        order[SESSIONS - 1] = freed;
+      end
+    end
+    for (int position = 0; position < SESSIONS; position++) begin
+      if (order[position] == queued_row) begin
         order[position] = order[0];
-        order[0] = freed;
+        order[0] = queued_row;
       end
     end
     raised = order[1];
@@ -839,10 +985,7 @@ module qer_slice_tb;
     // a removed row keeps its owed flag, and a move carries its own
     remove(key_of(removed), status);
     expect_status("remove of an owing session", status, ST_OK);
-    blocked = key_for_row(removed >> 8, removed & 255);
-    while (!model.valid_at((1 - (removed >> 8)) * 256 + key_row(blocked, 1 - (removed >> 8))))
-      blocked = key_for_row(removed >> 8, removed & 255);
-    install(report_policy(blocked), status);
+    install(report_policy(blocked_key(removed)), status);
     expect_status("install onto a removed row that owes", status, ST_BUSY);
     remove(key_of(freed), status);
     expect_status("remove of a session that owes nothing", status, ST_OK);
@@ -850,11 +993,19 @@ module qer_slice_tb;
     expect_status("move of an owing session", status, ST_OK);
     move(key_of(moved_from), 1, status);
     expect_status("repeated move", status, ST_OK);
+
+    // refuse a move into a removed row that a queued report still names
+    remove(key_of(queued_row), status);
+    expect_status("remove of a session whose report is queued", status, ST_OK);
+    move(key_of(held_back), 1, status);
+    expect_status("move into a row named by a queued report", status, ST_BUSY);
     for (int way = 0; way < 2; way++) begin
       lookup(command_data(random_policy(key_at[way][removed & 255])), result);
       lookup(command_data(random_policy(key_at[way][freed & 255])), result);
+      lookup(command_data(random_policy(key_at[way][queued_row & 255])), result);
     end
-    note($sformatf("deferred reason 3, removed and moved owing sessions %03x and %03x", removed, freed));
+    note($sformatf("deferred reason 3, removed and moved owing sessions %03x and %03x, move held back by %03x",
+                   removed, freed, queued_row));
 
     // release: the four queued reports first
     waited = 0;
@@ -873,6 +1024,8 @@ module qer_slice_tb;
     drain_reports("queue and owed flags, with late crossings");
     reports_interleaved = 0;
     lookup_all_rows("no flag left after the drain");
+    move(key_of(held_back), 1, status);
+    expect_status("move once the queued report has left", status, ST_OK);
 
     // the first four of the order owe in a second pass
     for (int entry = 0; entry < 4; entry++) fillers[entry] = order[20 + entry];
@@ -892,6 +1045,97 @@ module qer_slice_tb;
     lookup(command_data(random_policy(key_at[0][order[2] & 255])), result);
     lookup(command_data(random_policy(key_at[0][order[3] & 255])), result);
     drain_reports("second pass");
+
+    run_send_limit();
+  endtask
+
+  // Withhold rpt_done with rpt_ready high: 16 reports leave, then the slice holds the rest
+  task automatic run_send_limit();
+    int chosen [$];
+    int removed [3];
+    int status;
+    int start;
+    int given;
+    bit [63:0] result;
+
+    // arm sessions one unit below their next crossing, and refill their buckets
+    start = random_range(0, SESSIONS - 1);
+    for (int step = 0; step < SESSIONS && chosen.size() < 40; step++) begin
+      int index;
+      index = (start + step) % SESSIONS;
+      if (model.valid_at(index) && model.policy[index][126:95] == key_of(index) && !model.named(index))
+        chosen.push_back(index);
+    end
+    foreach (chosen[entry]) begin
+      set_threshold(chosen[entry], int'(model.bytes[chosen[entry]] >> 16) + 1, status);
+      expect_status("threshold raised above the count", status, ST_OK);
+    end
+    set_time(now_stamp + 20000);
+    idle_cycles(2);
+
+    // send the first 16 one at a time, so that each leaves before the next crossing
+    acks_held = 1;
+    model.held = 1;
+    rpt_ready = 1;
+    for (int entry = 0; entry < SEND_LIMIT; entry++) begin
+      send_bytes(chosen[entry], 65536);
+      idle_cycles(LATENCY + 8);
+    end
+    if (unacknowledged != SEND_LIMIT || model.unacknowledged.size() != SEND_LIMIT)
+      fail($sformatf("%0d sends unacknowledged (reference %0d), expected %0d", unacknowledged,
+                     model.unacknowledged.size(), SEND_LIMIT));
+
+    // cross with the limit reached: four reports fill the queue, the rest owe, and rpt_valid stays low
+    for (int entry = SEND_LIMIT; entry < chosen.size(); entry++) send_bytes(chosen[entry], 65536);
+    for (int count = 0; count < LATENCY + 40; count++) begin
+      if (rpt_valid !== 1'b0)
+        fail($sformatf("rpt_valid %b with %0d sends unacknowledged", rpt_valid, unacknowledged));
+      idle_cycles(1);
+    end
+    if (model.queued.size() != 4 || model.owed_count() != chosen.size() - SEND_LIMIT - 4)
+      fail($sformatf("%0d reports queued and %0d owed with the limit reached", model.queued.size(),
+                     model.owed_count()));
+    note($sformatf("send limit: %0d sends unacknowledged, %0d queued, %0d owed", unacknowledged, model.queued.size(),
+                   model.owed_count()));
+
+    // look up rows named by sent, queued and owed reports
+    for (int entry = 0; entry < chosen.size(); entry += 2)
+      lookup(command_data(random_policy(key_of(chosen[entry]))), result);
+
+    // remove a session of each kind, and install over its row
+    removed = '{chosen[0], chosen[SEND_LIMIT], chosen[chosen.size() - 1]};
+    foreach (removed[entry]) begin
+      remove(key_of(removed[entry]), status);
+      expect_status("remove of a session with a report in the slice", status, ST_OK);
+      install(report_policy(blocked_key(removed[entry])), status);
+      expect_status("install onto a removed row that a report names", status, ST_BUSY);
+    end
+
+    // release the acknowledgements and give the rest long delays, so that the limit is reached again
+    ack_shortest = 20;
+    ack_longest = 200;
+    given = acks_given;
+    acks_held = 0;
+    while (acks_given == given) idle_cycles(1);
+    idle_cycles(ACK_SEEN_TO);
+    install(report_policy(blocked_key(removed[0])), status);
+    expect_status("install onto a row whose report was acknowledged", status, ST_OK);
+    unacknowledged_peak = 0;
+
+    // look up the rows again while the reports drain
+    for (int entry = 1; entry < chosen.size(); entry += 2)
+      lookup(command_data(random_policy(key_of(chosen[entry]))), result);
+    drain_reports("send limit");
+    if (unacknowledged_peak != SEND_LIMIT)
+      fail($sformatf("at most %0d sends unacknowledged under long delays, expected %0d", unacknowledged_peak,
+                     SEND_LIMIT));
+    note($sformatf("send limit: %0d sends unacknowledged at most under long delays", unacknowledged_peak));
+    for (int entry = 1; entry < 3; entry++) begin
+      install(report_policy(blocked_key(removed[entry])), status);
+      expect_status("install onto a row whose report was acknowledged", status, ST_OK);
+    end
+    ack_shortest = 1;
+    ack_longest = 12;
   endtask
 
   task automatic run_commands();
@@ -984,8 +1228,16 @@ module qer_slice_tb;
         end
       end
     end
-    move(key_of(3), 1, status);
-    expect_status("move into a taken row", status, model.valid_at(256 + key_row(key_of(3), 1)) ? ST_TAKEN : ST_OK);
+    begin
+      int found;
+      int wanted;
+      found = model.find(key_of(3), 3, key_row(key_of(3), 1));
+      wanted = ST_OK;
+      if (found < 0) wanted = ST_ABSENT;
+      else if (found < 256 && model.valid_at(256 + key_row(key_of(3), 1))) wanted = ST_TAKEN;
+      move(key_of(3), 1, status);
+      expect_status("move into a taken row", status, wanted);
+    end
     absent = key_for_row(0, 40);
     move(absent, 1, status);
     expect_status("move of an absent key", status, ST_ABSENT);
@@ -1027,9 +1279,7 @@ module qer_slice_tb;
     word_cycles.push_back(cycle);
     model.slot(command, now_stamp, expected, mask);
     slot = (cycle + LATENCY) % RING;
-    expect_kind[slot] = RESULT;
-    expect_result[slot] = expected;
-    expect_mask[slot] = mask;
+    expect_slot(slot, command, expected, mask);
     tick();
   endtask
 

@@ -123,9 +123,10 @@ package qer_slice_tb_pkg;
   endfunction
 
   // One slice as the specification describes it, in presentation order.
-  // Reports are held exactly only while the bench keeps rpt_ready low
-  // through a burst of crossings (held = 1), otherwise every crossing is
-  // queued at once, since a queue that is popped every cycle never fills.
+  // Reports are held exactly only while the bench keeps rpt_ready low, or
+  // withholds rpt_done with 16 reports sent, through a burst of crossings
+  // (held = 1). Otherwise every crossing is queued at once, since a queue
+  // that is popped every cycle never fills.
   class slice_model;
     bit [127:0] policy [SESSIONS];
     longint tc [SESSIONS];
@@ -139,6 +140,8 @@ package qer_slice_tb_pkg;
     bit owed [SESSIONS];
 
     report_t queued [$];
+    int unacknowledged [$];
+    int acknowledged;
     int queue_depth;
     bit held;
     string message;
@@ -164,6 +167,8 @@ package qer_slice_tb_pkg;
         bucket_known[index] = 0;
       end
       queued.delete();
+      unacknowledged.delete();
+      acknowledged = 0;
       held = 0;
     endfunction
 
@@ -179,6 +184,40 @@ package qer_slice_tb_pkg;
       if (policy[row0][127] && policy[row0][126:95] == key) return row0;
       if (policy[256 + row1][127] && policy[256 + row1][126:95] == key) return 256 + row1;
       return -1;
+    endfunction
+
+    // A row is named while its owed flag is set or a report that names it is
+    // queued, or sent and not yet acknowledged by rpt_done
+    function bit named_in_slice(int index);
+      if (owed[index]) return 1;
+      foreach (queued[i]) if (queued[i].index == index) return 1;
+      return 0;
+    endfunction
+
+    // Number of the last send, counted from reset, that names the row and waits for rpt_done, or -1
+    function int last_send_naming(int index);
+      for (int i = unacknowledged.size() - 1; i >= 0; i--)
+        if (unacknowledged[i] == index) return acknowledged + i;
+      return -1;
+    endfunction
+
+    function bit named(int index);
+      return named_in_slice(index) || last_send_naming(index) >= 0;
+    endfunction
+
+    function void sent(int index);
+      unacknowledged.push_back(index);
+    endfunction
+
+    // Acknowledge the oldest send and return its number
+    function int acknowledge();
+      if (unacknowledged.size() == 0) begin
+        note_error("rpt_done with no report sent");
+        return -1;
+      end
+      void'(unacknowledged.pop_front());
+      acknowledged++;
+      return acknowledged - 1;
     endfunction
 
     function int owed_count();
@@ -347,10 +386,10 @@ package qer_slice_tb_pkg;
           index = command.row_a;
           result[0] = policy[index][127];
           result[1] = policy[index][127] && policy[index][126:95] == command.policy[126:95];
-          result[2] = owed[index];
+          result[2] = named(index);
           result[3] = policy[other][127];
           result[4] = policy[other][127] && policy[other][126:95] == command.policy[126:95];
-          result[5] = owed[other];
+          result[5] = named(other);
           result[23:6] = policy[index][17:0];
           result[41:24] = policy[other][17:0];
           mask[41:0] = '1;

@@ -171,6 +171,8 @@ module qer_tb;
     bit planned;
     bit effect_done;
     int last_slot_edge;
+    int request_edge;
+    int acknowledge_edge;
   } command_t;
 
   command_t commands [$];
@@ -320,6 +322,9 @@ module qer_tb;
   int first_accept_after_clear = -1;
   bit report_waiting = 0;
   bit [63:0] report_held;
+  int report_transfers = 0;
+  int transfers_naming [int];
+  bit [63:0] last_report_naming [int];
   int reports_by_reason [4];
   bit deferred_order = 0;
   int deferred_last [8];
@@ -329,6 +334,7 @@ module qer_tb;
   bit measure_broken = 0;
   bit started = 0;
   int reset_low_edges = 0;
+  int accept_edges [$];
 
   // core reset, driven only through these tasks
   // The bookkeeping is done here rather than on an edge event of rst_n,
@@ -417,6 +423,8 @@ module qer_tb;
                            cycle - inject_edge));
         end
         if (first_accept_after_clear < 0) first_accept_after_clear = cycle;
+        accept_edges.push_back(cycle);
+        if (accept_edges.size() > 8) void'(accept_edges.pop_front());
         stream.push_back(item);
         inflight.push_back('{desc_count, cycle});
         desc_count++;
@@ -493,6 +501,10 @@ module qer_tb;
         item = blank_event(EV_REPORT);
         item.report = sampled_rpt;
         reports_by_reason[sampled_rpt[63:62]]++;
+        report_transfers++;
+        if (!transfers_naming.exists(int'(sampled_rpt[59:48]))) transfers_naming[int'(sampled_rpt[59:48])] = 0;
+        transfers_naming[int'(sampled_rpt[59:48])]++;
+        last_report_naming[int'(sampled_rpt[59:48])] = sampled_rpt;
         stream.push_back(item);
       end
     end
@@ -511,13 +523,21 @@ module qer_tb;
     end
   endfunction
 
+  // Reports still in the stream were transferred after the lookup slot. Those
+  // up to the acknowledge may or may not have freed their rows for the command.
   function automatic void open_command(int id, int edge_number);
+    int later [$];
     if (commands[id].planned) return;
-    plans[id] = reference.plan(commands[id].op, commands[id].cmd, commands[id].data, commands[id].status);
+    foreach (stream[i])
+      if (stream[i].kind == EV_REPORT && stream[i].edge_number <= commands[id].acknowledge_edge)
+        later.push_back(int'(stream[i].report[59:48]));
+    plans[id] = reference.plan(commands[id].op, commands[id].cmd, commands[id].data, commands[id].status,
+                               commands[id].request_edge, later);
     commands[id].planned = 1;
     check_reference($sformatf("command %0d", id));
-    if (trace_on) $display("T %0d C %0d %0d %08x %032x %08x %016x", edge_number, id, commands[id].op, commands[id].cmd,
-                    commands[id].data, commands[id].status, commands[id].result);
+    if (trace_on) $display("T %0d C %0d %0d %08x %032x %08x %016x %0d %0d", edge_number, id, commands[id].op,
+                    commands[id].cmd, commands[id].data, commands[id].status, commands[id].result,
+                    commands[id].request_edge, commands[id].acknowledge_edge);
   endfunction
 
   function automatic void consume();
@@ -589,7 +609,7 @@ module qer_tb;
         end
         EV_REPORT: begin
           if (trace_on) $display("T %0d R %016x", item.edge_number, item.report);
-          if (!reference.report(item.report)) check_reference("report");
+          if (!reference.report(item.report, item.edge_number)) check_reference("report");
         end
         EV_RESET: begin
           reference.reset();
@@ -789,6 +809,8 @@ module qer_tb;
     entry.planned = 0;
     entry.effect_done = 0;
     entry.last_slot_edge = -1;
+    entry.request_edge = -1;
+    entry.acknowledge_edge = -1;
     commands.push_back(entry);
     return commands.size() - 1;
   endfunction
@@ -1040,6 +1062,8 @@ module qer_tb;
           end
           command_open = id;
           cfg_access(1, REG_CMD, request.cmd, low);
+          commands[id].request_edge = access_req_edge;
+          commands[id].acknowledge_edge = access_ack_edge;
           command_open = -1;
           cfg_access(0, REG_CMD_STATUS, 0, reply_status);
           reply_result = 0;
@@ -2176,6 +2200,8 @@ module qer_tb;
         if (rdata != previous) fail($sformatf("command that never started changed CMD_STATUS to %08x", rdata));
       end else begin
         note($sformatf("reset_cfg: the cut command completed with %0d slots", commands[id].slots));
+        commands[id].request_edge = access_req_edge;
+        commands[id].acknowledge_edge = cycle;
         close_command(id, rdata, 0);
         if (rdata[3:0] == ST_OK) begin
           installed[key] = int'(rdata[27:16]);
@@ -2369,6 +2395,242 @@ module qer_tb;
   endtask
 
   //----------------------------------------------------------------------------
+  // run: rows named by reports that are still inside the block
+  task automatic command_expect(string what, int op, bit [31:0] cmd, bit [127:0] data, bit [31:0] wanted);
+    bit [31:0] word;
+    bit [63:0] result;
+    run_command(op, cmd, data, word, result);
+    if (word != wanted) fail($sformatf("%s: CMD_STATUS %08x, expected %08x", what, word, wanted));
+    else note($sformatf("reuse: %s answered %08x", what, word));
+  endtask
+
+  function automatic bit [31:0] status_of(int code, int index);
+    return (32'(index) << 16) | 32'(code);
+  endfunction
+
+  task automatic install_expect(string what, policy_t policy, bit [31:0] wanted);
+    command_expect(what, OP_INSTALL, OP_INSTALL, policy_word(policy, random32() [0]), wanted);
+    if (wanted[3:0] == ST_OK) begin
+      installed[policy.key] = int'(wanted[27:16]);
+      row_used[int'(wanted[27:16])] = 1;
+    end
+  endtask
+
+  task automatic remove_expect(string what, bit [31:0] key, int index);
+    command_expect(what, OP_REMOVE, OP_REMOVE, policy_word(make_policy(key, 0, 0, 0, 0), 0), status_of(ST_OK, index));
+    installed.delete(key);
+  endtask
+
+  // Raise rpt_ready for exactly one clk edge
+  task automatic pulse_report_ready(output int taken);
+    int earlier;
+    @(posedge clk);
+    #(clk_period_ns * 0.2);
+    earlier = report_transfers;
+    rpt_mode = 0;
+    @(posedge clk);
+    #(clk_period_ns * 0.2);
+    rpt_mode = 1;
+    repeat (2) @(posedge clk);
+    #(clk_period_ns * 0.2);
+    taken = report_transfers - earlier;
+  endtask
+
+  // Wait for one more report that names the index, with rpt_ready high
+  task automatic await_report_naming(int index, int seen_before);
+    int waited;
+    waited = 0;
+    rpt_mode = 0;
+    while (!transfers_naming.exists(index) || transfers_naming[index] <= seen_before) begin
+      @(posedge clk);
+      waited++;
+      if (waited > 5000) begin
+        fail($sformatf("no report naming %03x transferred", index));
+        return;
+      end
+    end
+    note($sformatf("reuse: report %016x transferred", last_report_naming[index]));
+  endtask
+
+  function automatic int transfers_so_far(int index);
+    return transfers_naming.exists(index) ? transfers_naming[index] : 0;
+  endfunction
+
+  // The report must come from the session that was installed at the index when it crossed
+  task automatic expect_charged(int index, bit [31:0] key, bit [63:0] wanted);
+    int found;
+    settle();
+    found = 0;
+    foreach (reference.charged[i]) begin
+      if (!reference.names(reference.charged[i], index)) continue;
+      found++;
+      if (reference.charged[i].key != key)
+        fail($sformatf("report naming %03x charged key %08x, expected %08x", index, reference.charged[i].key, key));
+    end
+    if (found != 1) fail($sformatf("%0d reports matched crossings at %03x, expected 1", found, index));
+    if (last_report_naming[index] != wanted)
+      fail($sformatf("report naming %03x was %016x, expected %016x", index, last_report_naming[index], wanted));
+  endtask
+
+  // A key of the given way-0 row whose way-1 row holds another session
+  task automatic blocked_key(int index, int avoid, output bit [31:0] key);
+    policy_t blocker;
+    do begin
+      key = pick_key_for_row0(index);
+    end while (candidate(key, 1) == avoid || row_used[candidate(key, 1)]);
+    blocker = make_policy(0, 1600, 1600, 10, 10);
+    place_session(candidate(key, 1), blocker);
+    unknown_keys[key] = 1;
+  endtask
+
+  // Two packets of 65,535 bytes take a session with TH = 1 across it
+  task automatic cross_once(bit [31:0] key);
+    int first;
+    send(key, 65535);
+    send(key, 65535);
+    traffic_on = 1;
+    drain();
+    first = accept_edges[accept_edges.size() - 2];
+    if (accept_edges[accept_edges.size() - 1] != first + 1)
+      fail($sformatf("packets of %08x accepted at edges %0d and %0d, not consecutive", key, first,
+                     accept_edges[accept_edges.size() - 1]));
+  endtask
+
+  task automatic drain_reports();
+    int waited;
+    rpt_mode = 0;
+    settle();
+    waited = 0;
+    while (reference.crossings.size() > 0 || stream.size() > 0) begin
+      @(posedge clk);
+      waited++;
+      if (waited > 20000) begin
+        fail("reports never came out");
+        break;
+      end
+    end
+  endtask
+
+  localparam int REUSE_INDEX = 'h615;
+  localparam int OWED_INDEX = 'h603;
+  localparam bit [63:0] CROSSING_WORD = {2'd1, 2'd0, 12'd0, 8'd0, 40'd131070};
+
+  task automatic test_reuse();
+    policy_t crossing;
+    policy_t other;
+    bit [31:0] crosser;
+    bit [31:0] newcomer;
+    bit [63:0] value;
+    int index;
+    int seen;
+    int taken;
+    int row;
+
+    crossing = make_policy(0, (1 << 22) - 1, (1 << 22) - 1, 8191, 8191, 1);
+    other = make_policy(0, 1600, 1600, 10, 10);
+    set_time(at_tick(1300, 'h100));
+
+    // install the crossing session and a key for its row whose way-1 row is taken
+    note("reuse: queued report of a removed session, rpt_ready low since the clear");
+    if (rpt_ready !== 1'b0) fail("rpt_ready is not low after the table clear");
+    crossing.key = pick_key_for_row0(REUSE_INDEX);
+    crosser = crossing.key;
+    install_ok(crossing, index);
+    if (index != REUSE_INDEX) fail($sformatf("session meant for %03x went to %03x", REUSE_INDEX, index));
+    blocked_key(REUSE_INDEX, -1, newcomer);
+    other.key = newcomer;
+
+    // cross into the queue, remove, and install over the waiting report
+    seen = transfers_so_far(REUSE_INDEX);
+    cross_once(crosser);
+    wait_cycles(40);
+    if (rpt_valid !== 1'b1) fail("no report offered after the crossing");
+    remove_expect("REMOVE of the crossed session", crosser, REUSE_INDEX);
+    install_expect("INSTALL over the queued report", other, status_of(ST_BUSY, REUSE_INDEX));
+    wait_cycles(300);
+    install_expect("INSTALL repeated while the report waits", other, status_of(ST_BUSY, REUSE_INDEX));
+
+    // take the report, then install again
+    await_report_naming(REUSE_INDEX, seen);
+    install_expect("INSTALL after the report left", other, status_of(ST_OK, REUSE_INDEX));
+    read_word(REUSE_INDEX, 3, value);
+    expect_charged(REUSE_INDEX, crosser, CROSSING_WORD | (64'(REUSE_INDEX) << 48));
+
+    // install the owing session and a key for its row
+    note("reuse: owed report behind a full queue and merge");
+    rpt_mode = 1;
+    crossing.key = pick_key_for_row0(OWED_INDEX);
+    crosser = crossing.key;
+    install_ok(crossing, index);
+    if (index != OWED_INDEX) fail($sformatf("session meant for %03x went to %03x", OWED_INDEX, index));
+    blocked_key(OWED_INDEX, -1, newcomer);
+    other.key = newcomer;
+
+    // Cross more sessions of slice 3 than its queue and the merge can hold (at
+    // most 16 sent and 4 queued). Their rows lie above the owing session's, so
+    // its flag is the lowest and the queue takes it first.
+    for (int i = 0; i < 24; i++) begin
+      bit [31:0] key;
+      do begin
+        key = pick_key(3, 0);
+      end while ((candidate(key, 0) & 'hFF) <= (OWED_INDEX & 'hFF));
+      crossing.key = key;
+      install_ok(crossing, index);
+      send(key, 65535);
+      send(key, 65535);
+    end
+    traffic_on = 1;
+    drain();
+
+    // cross with the queue full, remove, and install over the owed flag
+    seen = transfers_so_far(OWED_INDEX);
+    cross_once(crosser);
+    wait_cycles(100);
+    remove_expect("REMOVE of the owing session", crosser, OWED_INDEX);
+    install_expect("INSTALL over the owed flag", other, status_of(ST_BUSY, OWED_INDEX));
+
+    // free one place, so that the flag becomes a queued reason-2 report
+    pulse_report_ready(taken);
+    if (taken != 1) fail($sformatf("%0d reports taken in one cycle of rpt_ready", taken));
+    wait_cycles(100);
+    install_expect("INSTALL with the deferred report queued", other, status_of(ST_BUSY, OWED_INDEX));
+
+    // take the reports, then install again
+    await_report_naming(OWED_INDEX, seen);
+    install_expect("INSTALL after the deferred report left", other, status_of(ST_OK, OWED_INDEX));
+    expect_charged(OWED_INDEX, crosser, {2'd2, 2'd0, 12'(OWED_INDEX), 48'd0});
+    drain_reports();
+
+    // install a session with both rows free, and a key for its way-0 row
+    note("reuse: queued report of a session moved to way 1");
+    rpt_mode = 1;
+    crossing.key = pick_key(3, 1);
+    crosser = crossing.key;
+    install_ok(crossing, row);
+    blocked_key(row, candidate(crosser, 1), newcomer);
+    other.key = newcomer;
+
+    // cross into the queue, move to way 1, and install into the row left behind
+    seen = transfers_so_far(row);
+    cross_once(crosser);
+    wait_cycles(40);
+    command_expect("MOVE of the crossed session", OP_MOVE, OP_MOVE | (1 << 3), policy_word(crossing, 1),
+                   status_of(ST_OK, candidate(crosser, 1)));
+    installed[crosser] = candidate(crosser, 1);
+    row_used[candidate(crosser, 1)] = 1;
+    install_expect("INSTALL into the row left behind", other, status_of(ST_BUSY, row));
+    wait_cycles(300);
+    install_expect("INSTALL repeated while the report waits", other, status_of(ST_BUSY, row));
+
+    // take the report, then install again
+    await_report_naming(row, seen);
+    install_expect("INSTALL after the report left", other, status_of(ST_OK, row));
+    expect_charged(row, crosser, CROSSING_WORD | (64'(row) << 48));
+    read_word(candidate(crosser, 1), 3, value);
+    read_word(row, 3, value);
+  endtask
+
+  //----------------------------------------------------------------------------
   // run: random commands under random traffic
   function automatic policy_t random_policy(bit [31:0] key);
     policy_t policy;
@@ -2466,6 +2728,9 @@ module qer_tb;
     forget_data_cache();
     for (int i = 0; i < SESSIONS; i++) row_used[i] = 0;
     note($sformatf("run %s, clock %0.3f ns", test_name, period_ns));
+
+    // hold reports from the end of the table clear on
+    if (test_name == "reuse") rpt_mode = 1;
     start_up();
     case (test_name)
       "workload": test_workload();
@@ -2478,6 +2743,7 @@ module qer_tb;
       "reset_cfg": test_reset_cfg();
       "random": test_random();
       "meters": test_meters();
+      "reuse": test_reuse();
       default: abort($sformatf("unknown test %s", test_name));
     endcase
     finish_run();

@@ -56,6 +56,11 @@ package qer_tb_pkg;
   localparam int ACT_AGG_WRITE = 6;
   localparam int ACT_AGG_READ = 7;
 
+  // how a row stands for a command's lookup
+  localparam int ROW_FREE = 0;
+  localparam int ROW_EITHER = 1;
+  localparam int ROW_NAMED = 2;
+
   typedef struct {
     bit [31:0] key;
     bit gate;
@@ -70,10 +75,12 @@ package qer_tb_pkg;
   typedef struct {
     int serial;
     int index;
+    bit [31:0] key;
     int reason;
     longint byte_count;
     int alternates[4];
     int alternate_count;
+    int transfer_edge;
   } crossing_t;
 
   typedef struct {
@@ -177,6 +184,8 @@ package qer_tb_pkg;
     longint meter_dropped_packets [MAX_METERS];
     longint meter_dropped_bytes [MAX_METERS];
     crossing_t crossings [$];
+    crossing_t retired [$];
+    crossing_t charged [$];
     int crossing_sequence;
     int last_direct [8];
     bit failed;
@@ -203,6 +212,8 @@ package qer_tb_pkg;
         meter_dropped_bytes[i] = 0;
       end
       crossings.delete();
+      retired.delete();
+      charged.delete();
       crossing_sequence = 0;
       for (int i = 0; i < 8; i++) last_direct[i] = -1;
       failed = 0;
@@ -275,10 +286,12 @@ package qer_tb_pkg;
       crossing_t crossing;
       crossing.serial = crossing_sequence;
       crossing.index = index;
+      crossing.key = policy[index][126:95];
       crossing.reason = reason;
       crossing.byte_count = count;
       crossing.alternates[0] = index;
       crossing.alternate_count = 1;
+      crossing.transfer_edge = -1;
       crossings.push_back(crossing);
       crossing_sequence++;
     endfunction
@@ -336,14 +349,47 @@ package qer_tb_pkg;
     endfunction
 
     // reports
-    function bit maybe_owed(int index);
-      foreach (crossings[i])
-        for (int a = 0; a < crossings[i].alternate_count; a++)
-          if (crossings[i].alternates[a] == index) return 1;
+    function bit names(crossing_t crossing, int index);
+      for (int a = 0; a < crossing.alternate_count; a++)
+        if (crossing.alternates[a] == index) return 1;
       return 0;
     endfunction
 
-    function bit report(bit [63:0] word);
+    // A report still owed with one possible index blocks its row, unless one
+    // of the reports transferred between the lookup and the acknowledge
+    // (later) can be it. One whose index a MOVE left in doubt, or one
+    // transferred after cfg_req rose, may block the row or not.
+    function int row_naming(int index, int request_edge, int later[$]);
+      int definite;
+      int doubtful;
+      int transferred;
+      definite = 0;
+      doubtful = 0;
+      transferred = 0;
+      foreach (crossings[i]) begin
+        if (!names(crossings[i], index)) continue;
+        if (crossings[i].alternate_count == 1) definite++;
+        else doubtful++;
+      end
+      foreach (retired[i])
+        if (retired[i].transfer_edge >= request_edge && names(retired[i], index)) doubtful++;
+      foreach (later[i])
+        if (later[i] == index) transferred++;
+      if (definite > transferred) return ROW_NAMED;
+      if (definite + doubtful > 0) return ROW_EITHER;
+      return ROW_FREE;
+    endfunction
+
+    function void retire(int position, int edge_number);
+      crossing_t crossing;
+      crossing = crossings[position];
+      crossing.transfer_edge = edge_number;
+      retired.push_back(crossing);
+      charged.push_back(crossing);
+      crossings.delete(position);
+    endfunction
+
+    function bit report(bit [63:0] word, int edge_number);
       int reason;
       int index;
       longint count;
@@ -364,7 +410,7 @@ package qer_tb_pkg;
               return 0;
             end
             last_direct[slice_number] = crossings[i].serial;
-            crossings.delete(i);
+            retire(i, edge_number);
             return 1;
           end
         end
@@ -376,7 +422,7 @@ package qer_tb_pkg;
         foreach (crossings[i]) begin
           for (int a = 0; a < crossings[i].alternate_count; a++) begin
             if (crossings[i].alternates[a] == index) begin
-              crossings.delete(i);
+              retire(i, edge_number);
               return 1;
             end
           end
@@ -411,7 +457,10 @@ package qer_tb_pkg;
       return 1;
     endfunction
 
-    function plan_t plan(int op, bit [31:0] cmd, bit [127:0] data, bit [31:0] word);
+    // Plan a command from its status. Reports transferred before request_edge
+    // no longer name their rows, and later lists the indices of the reports
+    // transferred after the lookup slot and no later than the acknowledge.
+    function plan_t plan(int op, bit [31:0] cmd, bit [127:0] data, bit [31:0] word, int request_edge, int later[$]);
       int status;
       int index;
       bit [31:0] key;
@@ -419,13 +468,17 @@ package qer_tb_pkg;
       status = int'(word[3:0]);
       index = int'(word[27:16]);
       key = data[126:95];
+
+      // drop reports that no later command can count
+      while (retired.size() > 0 && retired[0].transfer_edge < request_edge) void'(retired.pop_front());
       case (op)
         OP_INSTALL: begin
           policy_t fields;
           int candidates[2];
           bit taken[2];
+          int naming[2];
           bit allow_ok[2];
-          bit allow_busy;
+          bit allow_busy[2];
           bit allow_full;
           fields = policy_fields(data);
           if (policy_rejected(fields)) begin
@@ -440,40 +493,50 @@ package qer_tb_pkg;
           for (int way = 0; way < 2; way++) begin
             candidates[way] = candidate(key, way);
             taken[way] = valid_at(candidates[way]);
+            naming[way] = taken[way] ? ROW_FREE : row_naming(candidates[way], request_edge, later);
             allow_ok[way] = 0;
+            allow_busy[way] = 0;
           end
-          allow_busy = 0;
           allow_full = 0;
+
+          // try every naming that the window leaves open
           for (int mask = 0; mask < 4; mask++) begin
-            bit owed[2];
+            bit named[2];
             bit consistent;
             int free_way;
             consistent = 1;
             for (int way = 0; way < 2; way++) begin
-              owed[way] = mask[way];
-              if (owed[way] && (taken[way] || !maybe_owed(candidates[way]))) consistent = 0;
+              named[way] = mask[way];
+              if (named[way] && naming[way] == ROW_FREE) consistent = 0;
+              if (!named[way] && naming[way] == ROW_NAMED) consistent = 0;
             end
             if (!consistent) continue;
             free_way = -1;
-            for (int way = 1; way >= 0; way--) if (!taken[way] && !owed[way]) free_way = way;
+            for (int way = 1; way >= 0; way--) if (!taken[way] && !named[way]) free_way = way;
             if (free_way >= 0) allow_ok[free_way] = 1;
-            else if (owed[0] || owed[1]) allow_busy = 1;
+            else if (named[0]) allow_busy[0] = 1;
+            else if (named[1]) allow_busy[1] = 1;
             else allow_full = 1;
           end
+
           for (int way = 0; way < 2; way++) begin
             if (allow_ok[way] && status == ST_OK && index == candidates[way]) begin
               void'(expect_status(op, word, ST_OK, candidates[way], 0));
               return make_plan(op, ST_OK, ACT_INIT, 2, 2, 1, candidates[way]);
             end
+            if (allow_busy[way] && status == ST_BUSY && index == candidates[way]) begin
+              void'(expect_status(op, word, ST_BUSY, candidates[way], 0));
+              return make_plan(op, ST_BUSY, ACT_NONE, 0, 1, 1, 0);
+            end
           end
-          if (allow_busy && status == ST_BUSY) return make_plan(op, ST_BUSY, ACT_NONE, 0, 1, 1, 0);
           if (allow_full && status == ST_FULL) begin
             void'(expect_status(op, word, ST_FULL, -1, 0));
             return make_plan(op, ST_FULL, ACT_NONE, 0, 1, 1, 0);
           end
-          error($sformatf("install status %s index=%03x, allowed OK@%03x:%0d OK@%03x:%0d BUSY:%0d FULL:%0d",
-                          status_name(status), index, candidates[0], allow_ok[0], candidates[1], allow_ok[1],
-                          allow_busy, allow_full));
+          error({$sformatf("install status %s index=%03x, allowed OK@%03x:%0d OK@%03x:%0d", status_name(status), index,
+                           candidates[0], allow_ok[0], candidates[1], allow_ok[1]),
+                 $sformatf(" BUSY@%03x:%0d BUSY@%03x:%0d FULL:%0d", candidates[0], allow_busy[0], candidates[1],
+                           allow_busy[1], allow_full)});
           return make_plan(op, status, ACT_NONE, 0, 2, 0, 0);
         end
         OP_REMOVE: begin
@@ -492,6 +555,7 @@ package qer_tb_pkg;
         OP_MOVE: begin
           int way;
           int destination;
+          int naming;
           plan_t move_plan;
           way = int'(cmd[3]);
           found = find(key);
@@ -508,7 +572,11 @@ package qer_tb_pkg;
             void'(expect_status(op, word, ST_TAKEN, -1, 0));
             return make_plan(op, ST_TAKEN, ACT_NONE, 0, 1, 1, 0);
           end
-          if (status == ST_BUSY && maybe_owed(destination)) return make_plan(op, ST_BUSY, ACT_NONE, 0, 1, 1, 0);
+          naming = row_naming(destination, request_edge, later);
+          if (naming == ROW_NAMED || (naming == ROW_EITHER && status == ST_BUSY)) begin
+            void'(expect_status(op, word, ST_BUSY, destination, 0));
+            return make_plan(op, ST_BUSY, ACT_NONE, 0, 1, 1, 0);
+          end
           void'(expect_status(op, word, ST_OK, destination, 0));
           move_plan = make_plan(op, ST_OK, ACT_MOVE, 4, 4, 1, destination);
           move_plan.source = found;
