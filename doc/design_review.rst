@@ -133,8 +133,7 @@ Plan review
 Command and report review
 -------------------------
 
-The design as specified covers each of these cases by its own rules, so none
-needed a further change.
+Each of these cases is covered by a rule of the interface specification.
 
 .. list-table::
    :header-rows: 1
@@ -160,13 +159,18 @@ needed a further change.
        raises one reason-3 report at once.
      - table commands under traffic
    * - R3
-     - A row reused while its report is owed loses that report, or gives it
-       to the new session.
+     - A row is given to a new session while a report that names it is owed,
+       queued in its slice, in the report merge or in the output register.
+       The report is then lost or names the new session.
      - high
-     - REMOVE keeps the counters and the owed flag until the report has
-       entered the queue, an install of another key into that row answers
-       BUSY, and a move takes the owed flag along.
-     - report backpressure
+     - A row is free only while it is invalid and no report inside the block
+       names it. Each slice keeps a record of its reports until their
+       transfer on ``rpt_data`` is signalled back to it, and its lookup marks
+       a row named by the owed flag, the queue or the record. INSTALL or MOVE
+       into a named row answers BUSY, which covers a removed row and the row
+       that a move has left, and a move takes the owed flag along.
+     - row reuse (a removed row with a queued report, an owed report taken
+       by the queue, the row that a move has left), report backpressure
    * - R4
      - After ``rst_cfg_n`` alone, a new request can take the acknowledge of
        the old request and never run.

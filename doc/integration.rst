@@ -119,7 +119,7 @@ pins are on M5. The north edge holds ``clk`` at its middle and, between the
 two key and policy memories, the stage-3 word, the control spine,
 ``rst_n``, ``scan_en``, ``scan_in`` and ``clear_done`` (128 pins). The south
 edge holds the verdict and command result over the south-west logic and the
-reports and ``scan_out`` over the south-east logic (139 pins). Each slice
+reports and ``scan_out`` over the south-east logic (140 pins). Each slice
 port leaves 40% of the core period outside the slice, counted from the mean
 clock arrival, for the tap registers in the bands above and below it.
 
@@ -197,8 +197,11 @@ Each reset enters through two-flop synchronizers, which assert at once and
 release on their own clock, and the logic behind them is reset
 synchronously. Because the synchronizers retime the release, a reset pin has
 no removal check against its clock. The constraints bound each reset pin to
-one core period (943 ps) up to its synchronizers and the outputs that they
-gate.
+one core period (943 ps) up to its synchronizers, and on through their clear
+arcs to the outputs that they gate (``desc_ready``, ``vrd_valid``,
+``rpt_valid`` and ``cfg_ack``), pin to pin. The registers behind a
+synchronizer get 16 core periods from the pin, the shortest ``rst_n`` pulse,
+because they take the reset at any edge while it is held.
 
 .. list-table::
    :header-rows: 1
@@ -528,13 +531,18 @@ the following.
   byte count, so read the session's counter word with READ. Read every
   session's counters often enough that the 24-bit packet count cannot wrap
   between reads at the session's peak rate and smallest packet.
-* **Wait for owed reports before reusing a row.** After REMOVE, the row stays
-  blocked until its owed report has been sent, and INSTALL or MOVE into it
-  answers BUSY. Retry after the report has arrived.
+* **Wait for reports before reusing a row.** After REMOVE, the row stays
+  blocked until every report that names it has been transferred on
+  ``rpt_data``, and INSTALL or MOVE into it answers BUSY until then. The same
+  holds for the row that a MOVE has left. Retry after the last such report
+  has arrived.
 * **Recover from a reset.** After ``rst_cfg_n`` alone you cannot tell whether
   the last command ran, so read the state or repeat the command, which is
-  safe for every command. After ``rst_n`` the tables and meters are empty, so
-  install every session and set every aggregate meter again.
+  safe for every command except an AGG_WRITE of the tokens (field 2) or of
+  the clear (field 3), because that acts again at the repeat and overwrites
+  the charges or the drops counted since the first run. After ``rst_n`` the
+  tables and meters are empty, so install every session and set every
+  aggregate meter again.
 * **Preset the time only in test.** Writing TIME lets a test reach the wrap
   of the time stamp quickly. In service it would change the refill of every
   session, so never write it there.

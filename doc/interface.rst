@@ -174,7 +174,8 @@ accepted), the number of aggregate meters.
 
 A transfer on a valid/ready pair takes place at a rising ``clk`` edge at which
 both are high. Data inputs are ignored, and data outputs carry no meaning,
-while their valid is low.
+while their valid is low. Unlike ``rpt_valid``, ``desc_valid`` may fall
+without a transfer.
 
 
 Descriptors and verdicts
@@ -537,6 +538,12 @@ session enters the queue. A crossing that finds the queue full while its
 session's flag is already set is merged into the owed report. The report merge
 in the top sends reports from the queues to ``rpt_data`` at one per cycle.
 
+A row is named while its owed flag is set or a report that names it has not
+yet been transferred on ``rpt_data``, whether that report waits in a queue or
+in the merge. INSTALL and MOVE never give a named row to another session (see
+`Commands`_), so a report never names a row that another session has taken
+since.
+
 Every crossing therefore produces exactly one report, whatever ``rpt_ready``
 does, unless it is merged with an owed report of the same session. Reports of
 one slice leave in the order in which they entered its queue. The order
@@ -564,13 +571,16 @@ You must keep ``cfg_req`` high until ``cfg_ack`` rises, and raise the next
 request only after ``cfg_ack`` has fallen. The port holds one request at a
 time. A write to CMD is acknowledged only when the command has completed, so
 a later read of CMD_STATUS or RESULT sees its outcome, and no register write
-can meet a running command. A command takes up to about 200 core cycles, plus
-the crossing in each direction.
+can meet a running command. From ``cfg_req`` rising to ``cfg_ack`` rising,
+any access takes at most 140 core cycles plus 5 ``clk_cfg`` cycles, unless a
+reset comes during the access or the block is still waiting after one (see
+`Resets`_).
 
 No register has a read side effect, so you can repeat any read. The registers
 of the map live in the core domain and are reset by ``rst_n`` only, except
 CMD_DATA0 to CMD_DATA3, which no reset changes (they are unknown after
-power-up until written).
+power-up until written). After ``rst_n``, CMD_STATUS, RESULT_LO and RESULT_HI
+read 0.
 
 Register map
 ~~~~~~~~~~~~
@@ -617,9 +627,9 @@ Register map
      - bits [63:32] of that result
 
 Writes to other addresses and to read-only registers are ignored, and reads of
-other addresses return 0. A read of TIME returns the time base of one core
-cycle between the request and the acknowledge, and a write of TIME takes
-effect in one such cycle.
+other addresses return 0. A read of TIME returns the time base of a core
+cycle that begins after ``cfg_req`` rises and ends before ``cfg_ack`` rises,
+and a write of TIME takes effect in such a cycle.
 
 Commands
 ~~~~~~~~
@@ -677,20 +687,21 @@ further slot.
        slot. If the key is valid in way w, the session is updated in place.
        The policy is replaced, the buckets are refilled as in `Command slots
        as zero-length packets`_ with the new rates and capped at the new
-       bursts, and the counters and flags are kept. If TH changed, is not 0,
-       and ``bytes[39:16]`` ≥ TH, one reason-3 report is raised. Status OK
+       bursts, and the counters and flags are kept. With both idle flags
+       clear, both buckets are full at the new bursts. If TH changed, is not
+       0, and ``bytes[39:16]`` ≥ TH, one reason-3 report is raised. Status OK
        with the updated bit set. Otherwise the first way, way 0 first, whose
-       candidate row is free (neither valid nor owed) receives the session
+       candidate row is free (neither valid nor named) receives the session
        with full buckets, the slot's stamp, counters at 0 and new-row idle
        flags. Status OK. If no row is free and one of them is invalid but
-       owed, BUSY. Otherwise FULL.
+       named, BUSY. Otherwise FULL.
    * - 2
      - REMOVE
      - lookup, remove
      - If the key is valid in way w, the row's key and policy word becomes
        all zeros and its buckets become 0. Its counters and owed flag are
-       kept, and the row can be reused only once its owed flag is clear.
-       Status OK. Otherwise ABSENT, and nothing changes.
+       kept, and no other session can take the row while it is named. Status
+       OK. Otherwise ABSENT, and nothing changes.
    * - 3
      - READ
      - 1
@@ -701,13 +712,15 @@ further slot.
    * - 4
      - MOVE
      - lookup, read, read, move
-     - If the key is already valid in way W, status OK and nothing changes.
-       If it is valid in the other way and its candidate row in way W is
-       free, the session moves there. The policy is written to the new row,
-       the old row's word becomes all zeros, buckets and counters follow with
-       every earlier update included, the owed flag moves, and the new row
-       gets new-row idle flags. Status OK. If the row in way W is valid,
-       TAKEN. If it is invalid but owed, BUSY. If the key is absent, ABSENT.
+     - If the key is already valid in way W, the lookup slot alone is sent,
+       status OK and nothing changes. If it is valid in the other way and its
+       candidate row in way W is free, the session moves there. The policy is
+       written to the new row, the old row's word becomes all zeros, buckets
+       and counters follow with every earlier update included, the owed flag
+       moves, and the new row gets new-row idle flags. Reports raised before
+       the move still name the old row, which stays named until they have
+       been transferred. Status OK. If the row in way W is valid, TAKEN. If
+       it is invalid but named, BUSY. If the key is absent, ABSENT.
    * - 5
      - AGG_WRITE
      - 1
@@ -724,7 +737,8 @@ further slot.
 
 Opcodes 0 and 7, and AGG_WRITE or AGG_READ with an aggregate number of
 ``NUM_AGG`` or more, give status ILLEGAL and send no slot. A READ of an
-invalid row returns whatever the row holds.
+invalid row returns its key and policy word and its counter word as they
+stand, and its bucket word as {0, 0, S} with the slot's stamp S.
 
 .. list-table:: CMD_STATUS
    :header-rows: 1
@@ -738,8 +752,9 @@ invalid row returns whatever the row holds.
      - updated, set when an INSTALL changed an existing session
    * - [27:16]
      - session index, which is the session concerned for OK from INSTALL,
-       REMOVE, MOVE and READ, the refusing row for BUSY and TAKEN, and 0
-       otherwise
+       REMOVE and READ, for OK from MOVE the row that holds the session
+       afterwards, the refusing row for BUSY (the way-0 row when both rows
+       refuse) and TAKEN, and 0 otherwise
    * - other
      - 0
 
@@ -761,8 +776,8 @@ invalid row returns whatever the row holds.
      - the key is not installed
    * - 3
      - BUSY
-     - the row needed still owes a usage report, so try again once the
-       report has arrived
+     - the row needed is named by a usage report that has not yet been
+       transferred, so try again once the report has arrived
    * - 4
      - POLICY
      - a burst is too long for its rate, or CIR > PIR
@@ -826,10 +841,15 @@ Where requests meet
    * - A crossing of a session whose report is owed
      - Queued as its own report if the queue has room, otherwise merged into
        the owed report.
-   * - A REMOVE of a session whose report is owed
+   * - A REMOVE of a session whose report is owed or not yet transferred
      - The report is still sent with the row's index, and READ of that index
        returns the kept counters. INSTALL of another key into that row, or
-       a MOVE into it, answers BUSY until the report has entered the queue.
+       a MOVE into it, answers BUSY until the report has been transferred.
+   * - A transfer on ``rpt_data`` and an INSTALL or MOVE into the row that
+       the report names
+     - A report transferred before ``cfg_req`` rises no longer blocks the row
+       for that command. One transferred while the command runs may block it
+       or not.
    * - An INSTALL that lowers TH to or below the byte count
      - One reason-3 report at once, and no reason-1 report for that threshold.
    * - A MOVE and the queue taking the session's owed flag
@@ -872,14 +892,18 @@ clocks running. At power-up you assert both.
        pipeline, flags, report queues, aggregate meters (all fields 0), time
        base, command engine and registers other than the command words are
        reset. Descriptors in flight get no verdict, and waiting reports are
-       lost. After release, every key and policy row is cleared (256 cycles),
-       then ``desc_ready`` rises. Bucket and counter words are not cleared,
-       because an install initializes them. A register request waits unacknowledged until the
+       lost. After release, every key and policy row is cleared, and
+       ``desc_ready`` is high for the first time at the 265th rising ``clk``
+       edge after the release, the first edge that can accept a descriptor.
+       Bucket and counter words are not cleared, because an install
+       initializes them. A register request waits unacknowledged until the
        clear has finished and then runs. A request that was running when the
        reset came is either acknowledged before it or runs again after the
        clear, with the same command words, so what remains is at most the
-       effect of one run on the cleared tables. You must then install every
-       session and set every aggregate meter again.
+       effect of one run on the cleared tables. A request whose ``cfg_ack``
+       has risen does not run again, even while you still hold ``cfg_req``
+       high. You must then install every session and set every aggregate
+       meter again.
    * - ``rst_cfg_n`` alone
      - ``cfg_ack`` falls at once and the register-port handshake returns to
        idle. Tables, meters, time base, registers and traffic carry on. A
@@ -890,7 +914,8 @@ clocks running. At power-up you assert both.
        synchronized core-busy level has read idle for 4 consecutive
        ``clk_cfg`` cycles, so a new request can never take the acknowledge of
        an old one. Because you cannot tell whether the old command ran, you
-       read the state or repeat the command, which every command allows.
+       read the state or repeat the command. Every command allows a repeat
+       except an AGG_WRITE of the tokens or of the clear, which acts again.
    * - both
      - As ``rst_n``, and the handshake starts from idle.
 
@@ -915,6 +940,8 @@ Only these are free, each within the bounds stated above:
   under load is sent with reason 1 or reason 2,
 * which index a reason-2 report names when a MOVE meets the queue taking the
   owed flag,
+* whether a report transferred while an INSTALL or MOVE runs still blocks
+  its row for that command,
 * the core cycle within its request in which a TIME read samples or a TIME
   write loads, the gap between the slots of one command, and the duration of
   a command within the bound given above,

@@ -144,17 +144,63 @@ cycles counts every drop.
 descriptor position for each slot. A slot writes key and policy at edge 4, in
 place of the read, and bucket, counters and flags at stage 11, through the
 same forwarding as a packet, so every ordering rule of the interface
-specification follows from the slot's position. A lookup slot returns both candidate rows' valid, key
-match, owed flag and threshold to the engine, which decides before it sends
-the write slot. A move slot matches older slots on its source row and writes
-its destination row, so packets ahead of it are carried along and packets
-behind it find the new row.
+specification follows from the slot's position. A lookup slot returns both
+candidate rows' valid, key match, named flag (see below) and threshold to the
+engine, which decides before it sends the write slot. A move slot matches
+older slots on its source row and writes its destination row, so packets
+ahead of it are carried along and packets behind it find the new row.
+
+**Command duration.** A MOVE into slice 0 or 1 is the longest register
+access, and the interface specification's bound of 140 core cycles plus 5
+``clk_cfg`` cycles follows from it at the rated clocks:
+
+* The ``clk_cfg`` side registers the request at the first edge at which
+  ``cfg_req`` is high and the previous acknowledge has been seen to fall.
+  That takes at most 2 ``clk_cfg`` cycles, the second when the request comes
+  just after ``cfg_ack`` has fallen.
+* The request reaches the first synchronizer flop within 2 core cycles, one
+  for the crossing and one for a first sample lost to metastability.
+* The engine then takes 137 core cycles: one for the second flop, three to
+  capture, decode and start, 33 for each of the four slots, and one to raise
+  its acknowledge. A slot takes 5 staging beats, 4 cycles to settle, the slot
+  message, 21 cycles until its result reaches the engine (two hub hops, two
+  in the ingress, stages 0 to 12 and four result hops, one fewer for each
+  pair of slices further east) and 2 cycles to register and decide.
+* The acknowledge crosses within one core cycle, is sampled at the next
+  ``clk_cfg`` edge, and raises ``cfg_ack`` 2 edges later.
+
+In all this is 2 + 137 + 1 = 140 core cycles plus 2 + 1 + 2 = 5 ``clk_cfg``
+cycles, or 157 ns, against 129 ns for the engine's own part. The second
+``clk_cfg`` cycle of the first step assumes that the core's falling
+acknowledge reaches the ``clk_cfg`` side within one ``clk_cfg`` cycle of the
+request falling, and it takes at most 5 core cycles (4.7 ns).
 
 **Reports.** Each slice has a queue of four reports and an owed flag per
 session in flip-flops. A crossing that finds the queue full sets the flag,
 and the queue refills from the flags, lowest index first, whenever it has
 room and no crossing is entering. Backpressure on ``rpt_ready`` therefore
 delays a report but never loses it, and it never reaches the verdict path.
+Beside its queue, each slice keeps a record of the reports it has sent that
+have not yet been transferred on ``rpt_data``, up to 16
+(``REPORT_SENT_DEPTH``, more than the round trip from a slice to the port and
+back). It offers its queue head only while the record has room, so once
+raised its ``rpt_valid`` stays high until taken. A row is named while its
+owed flag is set, a queued report names it, or the record does. A lookup
+slot returns this as bits 2 and 5 of its result, and the command engine gives
+no named row to a new session.
+
+**Report merge.** The top merges the slices' reports towards the east end in
+four hops, one below each pair of slices, into the output register that
+drives ``rpt_data``. Each transfer there (``rpt_valid`` and ``rpt_ready``
+high at a ``clk`` edge) is registered at the east end and sent west along
+the hops as a notice of the sending slice's number, one register a hop. The
+hop of that slice's pair hands it to the slice as a one-cycle pulse on
+``rpt_done``, which the slice registers once and uses to retire its oldest
+record entry, because the reports of one slice leave in the order sent. The
+row is free again 4 core cycles after the transfer for slices 6 and 7 and 7
+cycles for slices 0 and 1. A command's lookup reads the named flags at least
+30 core cycles after its ``cfg_req`` rises, so a report that the host has
+seen transferred before it starts a command no longer blocks that command.
 
 
 Memories
@@ -374,7 +420,7 @@ Pins and layers
      - ``clk`` at the middle, stage-3 word, control spine, reset, scan in,
        ``clear_done``
    * - slice, south
-     - 139
+     - 140
      - verdict and command result towards the south-west, reports towards the
        south-east, scan out
 
@@ -597,6 +643,11 @@ the model, with the slices where they stand in the top.
    * - report backpressure
      - ``rpt_ready`` held low until queues fill and owed flags build up, with
        removes and moves of sessions that owe reports
+   * - row reuse
+     - INSTALL and MOVE into a row that a report still names, for a removed
+       row with a queued report, an owed report taken by the queue, and the
+       row that a MOVE has left, each answered BUSY until the last report
+       naming the row has been transferred
    * - long idle with time preset
      - idle flags across the half and full wrap, reached by writing TIME
    * - core reset alone
@@ -762,6 +813,11 @@ keep the same rules.
      - out, in
      - 1 each
      - report handshake
+   * - ``rpt_done``
+     - in
+     - 1
+     - a report of this slice has been transferred on ``rpt_data``, one
+       pulse for each report in the order sent
    * - ``rpt_reason``
      - out
      - 2
@@ -793,10 +849,10 @@ Reset and table clear
 Hold ``rst_n`` low for at least 16 cycles, with ``in_valid``,
 ``in_half_clear`` and ``ctl_valid`` low. From the second cycle of the reset
 ``out_valid``, ``res_valid`` and ``rpt_valid`` are low, and ``clear_done`` is
-low by its end. Words in flight get no answer, and queued reports and owed
-flags are lost. After the release the slice clears one row of each key and
-policy macro per cycle and raises ``clear_done`` 256 cycles later, where it
-stays until the next reset. You must present no word and no staging word
+low by its end. Words in flight get no answer, and queued reports, owed
+flags and the record of sent reports are lost. After the release the slice
+clears one row of each key and policy macro per cycle and raises
+``clear_done`` 256 cycles later, where it stays until the next reset. You must present no word and no staging word
 before ``clear_done`` is high. Bucket and counter words are not cleared.
 
 Words and time
@@ -859,7 +915,7 @@ words are sent. The top sends a slot's own rows in ``in_row0`` and
    * - 1
      - LOOKUP
      - key in bits [126:95]
-     - [0] valid, [1] key match and [2] owed of the way-0 row, [5:3] the
+     - [0] valid, [1] key match and [2] named of the way-0 row, [5:3] the
        same for the way-1 row, [23:6] TH of the way-0 row, [41:24] TH of
        the way-1 row, other bits without meaning
    * - 2
@@ -887,9 +943,9 @@ words are sent. The top sends a slot's own rows in ``in_row0`` and
 Each slot changes the row as the last slot of its command does in the
 interface specification (*Commands* and *Command slots as zero-length
 packets*). The slice refuses nothing, so the driver decides from the LOOKUP
-result, as the command engine does. INIT is sent only into a free row, MOVE
-only when its destination row is free, and UPDATE and REMOVE only to the way
-whose key matched.
+result, as the command engine does. INIT is sent only into a free row
+(neither valid nor named), MOVE only when its destination row is free, and
+UPDATE and REMOVE only to the way whose key matched.
 
 Outputs
 ~~~~~~~
@@ -909,3 +965,9 @@ through a burst of crossings, the first four are queued in crossing order
 and every later one sets an owed flag. Once ``rpt_ready`` rises, the four
 leave in that order and the owed sessions follow in increasing local index.
 The top adds the slice number to the index.
+
+You must pulse ``rpt_done`` for one cycle for each report after its
+transfer, and never more often than reports have been transferred. The top
+pulses it once the report has left on ``rpt_data``. Each pulse retires the
+oldest report on record and frees its row, and while the record is full the
+slice offers no report.
