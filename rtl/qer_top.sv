@@ -590,7 +590,7 @@ module qer_top
   logic                    merge_desc;
   logic                    merge_agg_write;
   logic                    merge_agg_read;
-  logic                    merge_tick;
+  logic [1:0]              merge_tick;
   logic [1:0]              merge_code;
   logic                    merge_nosess;
   logic [INDEX_BITS-1:0]   merge_index;

@@ -27,7 +27,9 @@ module qer_verdict_merge
   output logic                        merge_desc,
   output logic                        merge_agg_write,
   output logic                        merge_agg_read,
-  output logic                        merge_tick,
+  // one copy for each half of the meters, west then east, because one register's broadcast to all
+  // the token loops took over 300 ps across the band
+  output logic [1:0]                  merge_tick,
   output logic [1:0]                  merge_code,
   output logic                        merge_nosess,
   output logic [INDEX_BITS-1:0]       merge_index,
@@ -74,12 +76,12 @@ module qer_verdict_merge
       merge_desc <= 1'b0;
       merge_agg_write <= 1'b0;
       merge_agg_read <= 1'b0;
-      merge_tick <= 1'b0;
+      merge_tick <= '0;
     end else begin
       merge_desc <= line_desc;
       merge_agg_write <= line_agg_write;
       merge_agg_read <= line_agg_read;
-      merge_tick <= line_tick;
+      merge_tick <= {2{line_tick}};
     end
   end
 
