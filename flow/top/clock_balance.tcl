@@ -400,8 +400,8 @@ proc balance_clock_leaves {clock corners width delays prefix longest block_laten
 
 # Lend clock skew to setup misses from the window
 # A register leaf that captures a setup miss and sits low in the window takes one delay buffer more,
-# where no register on it then misses hold or launches a setup miss, and stays in the window. Returns
-# the leaves delayed.
+# where no data input on it then misses hold, no register on it launches a setup miss, and it stays in
+# the window. Its scan inputs get a delay cell where they then miss. Returns the leaves delayed.
 proc lend_clock_skew {clock corners master delay hold_floor prefix block_latencies} {
     set block [ord::get_db_block]
     lassign [clock_leaves $clock $block_latencies] leaves mixed
@@ -416,6 +416,9 @@ proc lend_clock_skew {clock corners master delay hold_floor prefix block_latenci
     set lent {}
     foreach path_end [find_timing_paths -path_delay max -corner $setup_corner -group_path_count 1000 \
             -endpoint_path_count 1 -slack_max 0.0] {
+        if {[[$path_end pin] is_top_level_port]} {
+            continue
+        }
         set inst [$block findInst [get_full_name [get_cells -of_objects [$path_end pin]]]]
         set net ""
         foreach iterm [$inst getITerms] {
@@ -427,14 +430,11 @@ proc lend_clock_skew {clock corners master delay hold_floor prefix block_latenci
             continue
         }
 
-        # Keep the leaf in the window, its registers' hold and the setup of the paths they launch
+        # Keep the setup of the paths that the leaf's registers launch
+        # Whether the leaf stays in the window is judged on its arrival with the buffer in, since a
+        # buffer often takes less than the largest step.
         lassign [dict get $leaves $net] pins target
         set fits 1
-        foreach value [dict get $arrivals $net] latest $top step $delay {
-            if {$value + $step > $latest} {
-                set fits 0
-            }
-        }
         foreach pin $pins {
             set launched [lindex [find_timing_paths -path_delay max -corner $setup_corner -from [get_pins $pin] \
                 -group_path_count 1] 0]
@@ -456,11 +456,15 @@ proc lend_clock_skew {clock corners master delay hold_floor prefix block_latenci
             expr {[leaf_arrival $pins $corner $clock] - [pin_clock_arrival $start $corner $clock] + $entered}
         }]
         set hold 1e6
+        set scan_inputs {}
         foreach pin $pins {
             set cell [get_cells -of_objects [get_pins $pin]]
             foreach data [get_pins -of_objects $cell -filter "direction == input"] {
-                if {[get_property $data lib_pin_name] in {D SI SE}} {
+                set name [get_property $data lib_pin_name]
+                if {$name in {D SE}} {
                     set hold [expr {min($hold, [eco_hold_slack $data $hold_corner])}]
+                } elseif {$name eq "SI"} {
+                    lappend scan_inputs $data
                 }
             }
         }
@@ -476,6 +480,16 @@ proc lend_clock_skew {clock corners master delay hold_floor prefix block_latenci
         }
         dict set arrivals $net $now
         lappend lent $net
+
+        # Pad the scan inputs that the buffer takes under the floor
+        # A scan input carries only shift paths, with a whole shift period of setup slack. On R69 the
+        # scan inputs of the meters' token registers alone held the lending back.
+        foreach data $scan_inputs {
+            if {[eco_hold_slack $data $hold_corner] < $hold_floor} {
+                insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -load_pins [list $data] -buffer_name scan_hold \
+                    -net_name scan_hold
+            }
+        }
         puts [format "clock balance: %s delayed to %s ps for a setup miss of %.1f ps at %s, hold %.1f ps" $net \
             [join [lmap value $now {format %.1f $value}] /] [sta::time_sta_ui [$path_end slack]] \
             [get_full_name [$path_end pin]] $hold]

@@ -108,17 +108,45 @@ eco_destroy_changed_wires $before
 global_route -end_incremental
 global_connect
 
-# Route the changed nets, again while violations are left
-# One call on the R23 top left 5 shorts in the aggregate bank, which a further call goes on from.
-for {set call 1} {$call <= 3} {incr call} {
-    detailed_route -output_drc $::env(OUT)/eco.drc.rpt -bottom_routing_layer $min_routing_layer \
-        -top_routing_layer $max_routing_layer -droute_time_limit $route_time_limit -verbose 1
-    set violations [eco_count_violations $::env(OUT)/eco.drc.rpt]
-    puts "eco: detailed route call $call left $violations violations"
-    if {$violations == 0} {
-        break
+# Route the changed nets, again while violations are left, and then every signal net
+# One call on the R23 top left 5 shorts in the aggregate bank, which a further call goes on from. On
+# R60 the touch-up's routes of changed nets in the south band, between the meter fences, left over
+# 1,000 violations after a call, which stayed in the final database, so where three calls do not
+# close, every signal net is routed again as in B0's ECO. The clock nets keep their wires.
+proc route_changed_nets {label} {
+    global min_routing_layer max_routing_layer route_time_limit
+    for {set call 1} {$call <= 3} {incr call} {
+        detailed_route -output_drc $::env(OUT)/eco.drc.rpt -bottom_routing_layer $min_routing_layer \
+            -top_routing_layer $max_routing_layer -droute_time_limit $route_time_limit -verbose 1
+        set violations [eco_count_violations $::env(OUT)/eco.drc.rpt]
+        puts "eco: $label, detailed route call $call left $violations violations"
+        if {$violations == 0} {
+            return 0
+        }
     }
+    set rerouted 0
+    foreach net [[ord::get_db_block] getNets] {
+        set wire [$net getWire]
+        if {[$net getSigType] eq "SIGNAL" && $wire ne "NULL" && $wire ne ""} {
+            odb::dbWire_destroy $wire
+            incr rerouted
+        }
+    }
+    puts "eco: $label, wires removed from all $rerouted signal nets"
+    global_route -allow_congestion
+    for {set call 1} {$call <= 2} {incr call} {
+        detailed_route -output_drc $::env(OUT)/eco.drc.rpt -bottom_routing_layer $min_routing_layer \
+            -top_routing_layer $max_routing_layer -droute_time_limit $route_time_limit -verbose 1
+        set violations [eco_count_violations $::env(OUT)/eco.drc.rpt]
+        puts "eco: $label, detailed route of every signal net, call $call, left $violations violations"
+        if {$violations == 0} {
+            break
+        }
+    }
+    return $violations
 }
+
+route_changed_nets "repair"
 
 # Touch up the nets that the new routes left slow, and delay the leaves of setup misses
 # Two-drive repair buffers placed before routing can drive nets that the router then makes long:
@@ -130,8 +158,9 @@ for {set call 1} {$call <= 3} {incr call} {
 # touchup_span um away, else a larger driver where its family has one, else a repeater a fifth of
 # the way. The first round also repairs the setup misses that the repair did not see on its
 # estimates (-17.2 ps on run C14) and lends a delay buffer to the register leaf that captures one,
-# where the clock window and hold allow. Only the changed nets are routed again, for three rounds
-# at most.
+# where the clock window and hold allow. Later rounds repair the setup misses that the last routes
+# opened (-15.5 ps after the third on R60, -7.5 ps after the first on R66) and lend skew to what is
+# left, and go on while any miss is left. Only the changed nets are routed again, for three rounds at most.
 set touchup_slew 140
 set touchup_span 40
 set touchup_rounds 3
@@ -164,7 +193,7 @@ for {set round 1} {$round <= $touchup_rounds + 1} {incr round} {
     set setup_worst [sta::worst_slack -max -corner slow]
     puts "eco: touch-up round $round, [llength $over] nets with a pin over $touchup_slew ps,\
         setup [format %.1f $setup_worst] ps"
-    if {$round > 1 && [llength $over] == 0} {
+    if {$round > 1 && [llength $over] == 0 && $setup_worst >= 0.0} {
         break
     }
     if {$round > $touchup_rounds} {
@@ -264,9 +293,11 @@ for {set round 1} {$round <= $touchup_rounds + 1} {incr round} {
                 }
             }
         }
+        # A hold buffer that this round has just resized leaves the round's list with it.
         foreach name $unshared {
             set inst [[ord::get_db_block] findInst $name]
             if {![$inst isDoNotTouch]} {
+                set moved [lsearch -all -inline -not -exact $moved $inst]
                 eco_remove_buffer $inst
             }
         }
@@ -277,10 +308,24 @@ for {set round 1} {$round <= $touchup_rounds + 1} {incr round} {
         set lent [lend_clock_skew $core_clock {slow fast} BUFx6f_ASAP7_75t_SL {13.0 8.0} [expr {$eco_hold_margin + 3.0}] \
             clock_delay $slice_latencies]
     } else {
+        repair_timing -setup -setup_margin $eco_setup_margin
         repair_timing -hold -hold_margin $eco_hold_margin -hold_missed_only
+        set lent [lend_clock_skew $core_clock {slow fast} BUFx6f_ASAP7_75t_SL {13.0 8.0} [expr {$eco_hold_margin + 3.0}] \
+            clock_delay $slice_latencies]
     }
+    # A repair that is taken back still drops the wires of the nets that it tried (1,244 on R67).
     if {[eco_masters] eq $masters_round} {
         global_route -end_incremental
+        set unwired 0
+        foreach net [[ord::get_db_block] getNets] {
+            set wire [$net getWire]
+            if {[$net getSigType] eq "SIGNAL" && ($wire eq "NULL" || $wire eq "") && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+                incr unwired
+            }
+        }
+        if {$unwired > 0} {
+            route_changed_nets "touch-up round $round, $unwired nets without wires"
+        }
         break
     }
 
@@ -303,10 +348,9 @@ for {set round 1} {$round <= $touchup_rounds + 1} {incr round} {
     eco_destroy_changed_wires $before
     global_route -end_incremental
     global_connect
-    detailed_route -output_drc $::env(OUT)/eco.drc.rpt -bottom_routing_layer $min_routing_layer \
-        -top_routing_layer $max_routing_layer -droute_time_limit $route_time_limit -verbose 1
+    set violations [route_changed_nets "touch-up round $round"]
     puts "eco: touch-up round $round changed [llength $moved] cells, [llength $lent] leaves delayed, route left\
-        [eco_count_violations $::env(OUT)/eco.drc.rpt] violations"
+        $violations violations"
 }
 
 eco_report_changes $masters_before
