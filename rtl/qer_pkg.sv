@@ -105,9 +105,8 @@ package qer_pkg;
   localparam int STATE_ROW_BITS = 7;
   localparam int FORWARD_DEPTH = 6;
   localparam int REPORT_QUEUE_DEPTH = 4;
-  // reports of a slice that may be on their way to rpt_data, more than the
-  // round trip from a slice to the port and back
-  localparam int REPORT_SENT_DEPTH = 16;
+  // reports of a slice that may be on their way to rpt_data
+  localparam int REPORT_SENT_DEPTH = 8;
   localparam int CREDIT_BITS = 24;
   localparam int CONTROL_WORD_BITS = 23;
 

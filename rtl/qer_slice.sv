@@ -513,6 +513,7 @@ module qer_slice
   qer_slice_report u_report (
     .clk          (clk),
     .rst_n        (rst_n),
+    .scan_en      (scan_en),
     .write_index  (g_word[11].write_index),
     .cross_valid  (valid[11] && s11_report),
     .cross_reason (s11_reason),

@@ -5,6 +5,7 @@ module qer_slice_report
 (
   input  logic                        clk,
   input  logic                        rst_n,
+  input  logic                        scan_en,
 
   // index written by the stage-11 word
   input  logic [LOCAL_INDEX_BITS-1:0] write_index,
@@ -229,20 +230,30 @@ module qer_slice_report
   end
 
   for (genvar position = 0; position < REPORT_SENT_DEPTH; position++) begin : g_sent
+    logic load;
+    logic index_clk;
+
+    assign load = pop && sent_write == SENT_BITS'(position);
+
     always_ff @(posedge clk) begin
       if (!rst_n) begin
         sent_valid[position] <= 1'b0;
-      end else if (pop && sent_write == SENT_BITS'(position)) begin
+      end else if (load) begin
         sent_valid[position] <= 1'b1;
       end else if (rpt_done && sent_read == SENT_BITS'(position)) begin
         sent_valid[position] <= 1'b0;
       end
     end
 
-    always_ff @(posedge clk) begin
-      if (pop && sent_write == SENT_BITS'(position)) begin
-        sent_index[position] <= rpt_index;
-      end
+    qer_clock_gate u_gate (
+      .clk       (clk),
+      .enable    (load),
+      .scan_en   (scan_en),
+      .gated_clk (index_clk)
+    );
+
+    always_ff @(posedge index_clk) begin
+      sent_index[position] <= rpt_index;
     end
   end
 

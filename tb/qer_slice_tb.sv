@@ -173,7 +173,7 @@ module qer_slice_tb;
 
   // report acknowledgements as the top gives them: one rpt_done pulse per
   // send, in order, each after a random delay, or none while acks_held
-  localparam int SEND_LIMIT = 16;
+  localparam int SEND_LIMIT = 8;
   localparam int ACK_SEEN_FROM = 3;
   localparam int ACK_SEEN_TO = 8;
   int ack_due [$];
