@@ -230,6 +230,9 @@ proc attach_memory_clocks {detached root_net clock buffer_master targets largest
     }
 
     # Check every memory again once all are fed
+    # A memory that has moved out of its window first keeps its net with a chain of another length, and
+    # only then goes to another net. Moving memories between the root and the port's net shifted the
+    # root's load, and with it every other memory, for six passes on R73.
     for {set pass 1} {$pass <= 3} {incr pass} {
         set means [register_clock_means $clock $corners]
         set refed 0
@@ -238,8 +241,13 @@ proc attach_memory_clocks {detached root_net clock buffer_master targets largest
                 continue
             }
             puts "clock tree: $pin early by [join $offsets ", "] once all are fed, fed anew"
-            remove_delay_chain [$buffer findITerm A] [dict get $::memory_clock_chains [$buffer getName]]
-            if {![feed_memory_clock $buffer $pin $candidates $clock $means $targets $largest]
+            set chain [dict get $::memory_clock_chains [$buffer getName]]
+            set source [[[lindex [lindex $chain 0] 0] findITerm A] getNet]
+            lassign [net_source_xy $source] source_x source_y
+            remove_delay_chain [$buffer findITerm A] $chain
+            if {![feed_memory_clock $buffer $pin [list [list $source $source_x $source_y]] $clock $means $targets \
+                    $largest]
+                && ![feed_memory_clock $buffer $pin $candidates $clock $means $targets $largest]
                 && ![feed_memory_clock $buffer $pin $port_candidate $clock $means $targets $largest]} {
                 error "clock tree: no tree net clocks $pin early enough"
             }

@@ -35,6 +35,29 @@ if {[sta::worst_slack -max] < 0 || [sta::worst_slack -min] < 0} {
     estimate_parasitics -global_routing
 }
 
+# Pad scan inputs that meet hold narrowly
+# A scan input carries only shift paths, with a whole shift period of setup slack. On R76 the path from
+# scan_in[1] to its chain's first flop lost 8 ps of hold between global and detailed routing, and
+# sign-off read -0.4 ps at FF.
+set padded 0
+foreach path_end [find_timing_paths -path_delay min -group_path_count 100000 -endpoint_path_count 1 \
+        -slack_max $hold_margin] {
+    set pin [$path_end pin]
+    if {[get_property $pin lib_pin_name] eq "SI"} {
+        insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -load_pins [list $pin] -buffer_name scan_hold \
+            -net_name scan_hold
+        incr padded
+    }
+}
+puts "grt: $padded scan inputs padded"
+if {$padded > 0} {
+    detailed_placement
+    check_placement
+    global_route -start_incremental
+    global_route -end_incremental
+    estimate_parasitics -global_routing
+}
+
 # Check antennas
 # The platform's technology file states no antenna rules, so this reports none and adds no diode.
 check_antennas

@@ -5,8 +5,9 @@
 set core_height 157.68
 set target_utilization 0.54
 # Cell area grew 22% from synthesis to placement (scan flops 11%, repair and tie buffers the rest),
-# and the clock tree and hold repair add more before routing, where utilization is judged.
-set growth_allowance 0.30
+# and the clock tree and hold repair add more before routing, where utilization is judged: 27.4%
+# in all on R56.
+set growth_allowance 0.28
 set core_margin_x 0.432
 set core_margin_y 0.54
 set grid_x 0.432
