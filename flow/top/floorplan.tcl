@@ -80,8 +80,11 @@ tapcell -distance $tap_distance -tapcell_master $tap_master -endcap_master $tap_
 source $::env(FLOW_DIR)/top/power.tcl
 
 # Place pins by neighbour
-# Descriptors and the clock enter at the middle of the north edge, verdicts leave at the middle of the
-# south edge, and the register port, reports, resets and scan use the east edge.
+# Descriptors and the clock enter at the middle of the north edge, and verdicts leave at the middle of
+# the south edge, where rst_n enters too. The register port, reports, rst_cfg_n and scan use the east
+# edge. rst_n must reach desc_ready, vrd_valid and rpt_valid through their synchronizers within one
+# core period less each port's output budget, and from the east edge the path to vrd_valid alone ran
+# 593 ps to its synchronizer (run R65).
 set middle [expr {$die_width / 2.0}]
 place_pin -pin_name $clock_ports -layer $pin_layer_vertical -location [list $middle $die_height] -force_to_die_boundary
 set_io_pin_constraint -pin_names [get_ports $north_ports] \

@@ -28,8 +28,8 @@ set pin_layer_vertical M5
 set pin_layer_horizontal M4
 set clock_ports {clk}
 set north_ports {desc_*}
-set south_ports {vrd_*}
-set east_ports {rpt_* cfg_* clk_cfg rst_n rst_cfg_n scan_*}
+set south_ports {vrd_* rst_n}
+set east_ports {rpt_* cfg_* clk_cfg rst_cfg_n scan_*}
 set north_span 120.0
 set south_span 120.0
 
