@@ -81,9 +81,23 @@ set_output_delay {*}$register_port -min 0 [get_ports {scan_out[21]}]
 # Asynchronous resets
 set reset_inputs [get_ports {rst_n rst_cfg_n}]
 
-# Both resets assert asynchronously at their synchronizers and, through them, at desc_ready, vrd_valid and rpt_valid.
-# Bound them to one core period from the pins.
+# Time assertion through the synchronizers' clear arcs once the clock tree is built
+# The timer leaves clear arcs out by default, and every path from a reset pin then ends at a synchronizer.
+# Placement leaves them out too. With them from the start, global routing of the release's top overflowed
+# by 531 tracks, against 2 without (runs R64 and R62).
+set ::sta_preset_clear_arcs_enabled [expr {[info exists ::clock_tree_built] && $::clock_tree_built}]
+
+# Both resets assert asynchronously at their synchronizers, and rst_n through them at desc_ready, vrd_valid and
+# rpt_valid. Bound them to one core period from the pins, which leaves the ports their output budgets.
 set_max_delay 943 -ignore_clock_latency -from $reset_inputs
+
+# Time only the clear arcs that lead to a core port
+# Behind the other synchronizers, and behind every first stage, assertion reaches only synchronous resets, which
+# take it at any edge while the reset is held (at least 16 core cycles), and their release is timed from the
+# clock. Behind rst_cfg_n's synchronizer, cfg_ack has a 2.5 ns output budget, more than the period itself.
+set quiet_clears [get_cells {u_desc_reset.*_DFF_PN0_ u_vrd_reset.*_DFF_PN0_ u_east_reset.*_DFF_PN0_ u_cfg_reset.*_DFF_PN0_
+    u_*_reset.meta*_DFF_PN0_}]
+set_disable_timing -from RESETN -to QN $quiet_clears
 
 # The synchronizers retime the release, so no hold or removal check applies from the pins.
 set_false_path -hold -from $reset_inputs
