@@ -68,13 +68,12 @@ and the block's LEF view gives each pin's exact position.
      - ``clk`` at the middle, ``desc_valid``, ``desc_ready``, ``desc_data``
    * - south, the 120 um around the middle
      - M5
-     - 33
-     - ``vrd_valid``, ``vrd_data``
+     - 34
+     - ``vrd_valid``, ``vrd_data``, ``rst_n``
    * - east, the whole edge
      - M4
-     - 197
-     - ``rpt_*``, ``cfg_*``, ``clk_cfg``, ``rst_n``, ``rst_cfg_n``,
-       ``scan_*``
+     - 196
+     - ``rpt_*``, ``cfg_*``, ``clk_cfg``, ``rst_cfg_n``, ``scan_*``
 
 The block routes its signals on M7 and below and uses M8 and M9 for its
 supply mesh only. Its LEF view blocks every layer from M1 to M9 over the
@@ -146,7 +145,7 @@ Clocks and resets
      - east edge
      - the register-port clock at 200 MHz, with no phase relation to ``clk``
    * - ``rst_n``
-     - east edge
+     - south edge, middle
      - core reset, active low, any timing on assertion, held low with ``clk``
        running for the time that the interface specification gives under
        Resets

@@ -181,9 +181,11 @@ and the queue refills from the flags, lowest index first, whenever it has
 room and no crossing is entering. Backpressure on ``rpt_ready`` therefore
 delays a report but never loses it, and it never reaches the verdict path.
 Beside its queue, each slice keeps a record of the reports it has sent that
-have not yet been transferred on ``rpt_data``, up to 16
-(``REPORT_SENT_DEPTH``, more than the round trip from a slice to the port and
-back). It offers its queue head only while the record has room, so once
+have not yet been transferred on ``rpt_data``, up to 8
+(``REPORT_SENT_DEPTH``). The round trip from a western slice to the port and
+back is longer than 8 cycles, so such a slice alone sends fewer than one
+report a cycle, but the merge still takes one a cycle from several slices.
+Sixteen entries would have grown the slice past its outline goal. It offers its queue head only while the record has room, so once
 raised its ``rpt_valid`` stays high until taken. A row is named while its
 owed flag is set, a queued report names it, or the record does. A lookup
 slot returns this as bits 2 and 5 of its result, and the command engine gives
@@ -279,7 +281,12 @@ the pin, so the output falls at once when ``rst_n`` is asserted. The wide
 distribution comes from other synchronizers in the bands and the east end.
 With one synchronizer for both, its buffer tree made ``rpt_valid`` miss its
 output budget at placement. ``cfg_ack`` is gated by the register port's own
-synchronizer in the same way. The synchronous reset is part of every
+synchronizer in the same way. ``rst_n`` enters at the middle of the south
+edge, between the three synchronizers that gate ports, because its assertion
+must reach each of those ports within one core period less the port's output
+budget (563 ps to ``desc_ready`` and ``vrd_valid``, 473 ps to ``rpt_valid``).
+From the east edge the path to ``vrd_valid`` took 593 ps to its
+synchronizer alone. The synchronous reset is part of every
 clock-gate enable, so a gated register still sees it. Clock gates
 (``qer_clock_gate``) use the ASAP7 integrated clock-gate cell with its test
 enable on ``scan_en``. Slice stages are gated by the slot valid, and each
@@ -393,7 +400,11 @@ one meter spanned up to 380 um and reached 110 um up the channels, and its
 token loop missed setup by 60 ps with 200 ps of repeaters. The dropped
 counters stay outside the fences, because fences that held whole meters
 packed the cells to 54% and overflowed global routing by 940 tracks inside
-them (run record *Aggregate meter fences*).
+them (run record *Aggregate meter fences*). The merge register holds two
+copies of the tick, one for the twelve west fences and one for the twelve
+east ones, because the broadcast of a single copy to all 24 token loops took
+307 ps through nine buffer stages and left the east meters 8 ps short of
+setup (run record *Row reuse and reset timing*).
 
 Pins and layers
 ~~~~~~~~~~~~~~~
@@ -409,12 +420,11 @@ Pins and layers
      - 67
      - ``clk``, ``desc_valid``, ``desc_ready``, ``desc_data``
    * - top, south middle
-     - 33
-     - ``vrd_valid``, ``vrd_data``
+     - 34
+     - ``vrd_valid``, ``vrd_data``, ``rst_n``
    * - top, east
-     - 197
-     - ``rpt_*``, ``cfg_*``, ``clk_cfg``, ``rst_n``, ``rst_cfg_n``,
-       ``scan_*``
+     - 196
+     - ``rpt_*``, ``cfg_*``, ``clk_cfg``, ``rst_cfg_n``, ``scan_*``
    * - slice, north
      - 128
      - ``clk`` at the middle, stage-3 word, control spine, reset, scan in,
