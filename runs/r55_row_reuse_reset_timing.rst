@@ -199,3 +199,86 @@ hold, with 45,984 cells where R68 had 50,752.
      - 393.0 / 370.4 / 307.4
      - +3.0 / +8.0
      - 45,984
+
+R78 mended the slice's hold at that scan input: global routing's stage now
+pads every scan input under the hold margin with one buffer (seven on R78),
+and the flow's hold went to +7.0 ps at 53.7% utilization.
+
+The run of commit 3fabb38
+-------------------------
+
+One ``make signoff SIGNOFF_FLAGS=--record`` on a clean checkout of commit
+3fabb38, with an empty build folder, ran from 06:50 to 08:00 on 23 December,
+eight threads a level on cores 7 to 14, with ``scripts/memory_watch.sh``
+beside it. It rebuilt both levels (R79 the slice, R80 the top), ran the
+sign-off command on both, the project's checks on A0, B0's ECOs (B36, B37),
+the sign-off command on B0 and the project's checks on B0, and wrote
+``runs/signoff.csv``. It exited with status 2, because the project's checks
+missed three targets. The kernel's out-of-memory killer stopped four of the
+sign-off command's mutant-proof processes in the top's two runs (15 to 26
+GB), as in every top run of release 1.1; the mutant check passed without
+them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 26 20 44
+
+   * - Run
+     - What
+     - Verdict
+     - Main figures
+   * - R79, R80
+     - slice and top layouts, A0
+     - built
+     - slice +32.5 / +7.0 ps, 53.7%; top +9.2 / +7.0 ps, overflow 1 track,
+       no router violation
+   * - S28
+     - sign-off of ``qer_slice``
+     - SIGNOFF PASS, 28 checks
+     - setup +39.8 ps SS, hold +10.5 ps FF, outline 17,215 um2, IR 0.67%
+   * - T30
+     - sign-off of ``qer_top``
+     - SIGNOFF PASS, 29 checks
+     - setup +12.2 ps SS, hold +4.3 ps FF, outline 187,405 um2, slew
+       129.6 ps, IR 1.28% VDD, 1.55% VSS, 621.7 mW
+   * - B36, B37
+     - B0 ECOs on R79 and R80 with S28's and T30's extraction
+     - built
+     - slice 14 instances changed (0.05%), top 891 (1.84%)
+   * - S29
+     - sign-off of ``qer_slice_b0``
+     - SIGNOFF PASS, 29 checks
+     - setup +39.7 ps, hold +7.0 ps
+   * - T31
+     - sign-off of ``qer_top_b0``
+     - SIGNOFF PASS, 30 checks
+     - setup +16.8 ps, hold +2.8 ps, slew 101.1 ps
+
+The reset paths in T30's setup report::
+
+    rst_n -> u_ready_reset clear -> desc_ready   483.6 ps, slack +79.4 ps
+    rst_n -> u_report_reset      -> rpt_valid    387.7 ps, slack +85.3 ps
+    rst_n -> u_verdict_reset     -> vrd_valid    460.2 ps, slack +102.8 ps
+
+The project's checks missed these targets, which ``signoff/pending`` lists::
+
+    measure: slice memory_clock_offset_FF_min_ps  23.0 ps  >= 25.0  FAIL
+    measure: top   clk_FF_skew_ps                 29.9 ps  <= 25    FAIL  (A0)
+    measure: top   clk_SS_skew_ps                 28.4 ps  <= 25    FAIL  (B0)
+    measure: top   clk_FF_skew_ps                 31.0 ps  <= 25    FAIL  (B0)
+    flat: qer_top func FF ... hold WNS -3.3 ps TNS -19.3 ps (11 endpoints)  (A0)
+    flat: qer_top func FF ... hold WNS -4.4 ps TNS -67.2 ps (34 endpoints)  (B0)
+
+The flat hold misses are on ``desc_data`` into the ingress's first
+registers, which the top's own sign-off reads at +4.3 ps (A0) and +2.8 ps
+(B0) with the slices as views; the difference was not traced. Every other
+project check passed: four-state reset simulation and scan shift through
+every chain on both revisions' netlists, utilization 53.71%, SLVT shares
+3.80% and 17.41%, hold buffers 1.34% and 2.93% (3.28% in B0), channels
+11.664 um, the slice's clock skew 17.7 ps at SS and 16.0 ps at FF.
+
+The picture ``doc/images/qer_top.png`` is the routed top of this run
+(``build/qer_top/final.png``), and ``doc/images/qer_top_gds.png`` its merged
+GDS. No further layout ran after this run, so the three misses have had no
+attempt of their own; ``signoff run --release`` and continuous integration
+were not run on this commit.

@@ -1641,6 +1641,424 @@ it in this folder.
      - -
      - -
      - Top testbench against the mutant survivors
+   * - R55
+     - slice
+     - 4c82d47
+     - clock tree (stopped)
+     - +47.6
+     - 0
+     - +27.1
+     - -
+     - -
+     - 3,984
+     - Row reuse and reset timing
+   * - R56
+     - slice
+     - 4c82d47
+     - final
+     - +32.6
+     - 0
+     - +7.1
+     - 1
+     - 0
+     - 4,132
+     - Row reuse and reset timing
+   * - S26
+     - slice
+     - 4c82d47
+     - sign-off groups on R56, passed
+     - +43.1
+     - 0
+     - +5.8
+     - -
+     - 0
+     - -
+     - Row reuse and reset timing
+   * - R57
+     - top
+     - 4c82d47
+     - final
+     - +5.7
+     - 0
+     - +7.4
+     - -
+     - -
+     - 7,513
+     - Row reuse and reset timing
+   * - R58
+     - top
+     - 4c82d47
+     - final
+     - +1.2
+     - 0
+     - +7.6
+     - -
+     - 0
+     - 7,302
+     - Row reuse and reset timing
+   * - T28
+     - top
+     - 4c82d47
+     - sign-off groups on R58, sdc failed
+     - +5.1
+     - 0
+     - +4.0
+     - -
+     - 0
+     - -
+     - Row reuse and reset timing
+   * - B34
+     - slice B0
+     - 4c82d47
+     - B0 ECO on R56, three threads
+     - +32.6
+     - 0
+     - +7.3
+     - -
+     - 0
+     - -
+     - Row reuse and reset timing
+   * - B35
+     - top B0
+     - 4c82d47
+     - B0 ECO on R58, three threads
+     - +2.0
+     - 0
+     - +5.0
+     - -
+     - 0
+     - -
+     - Row reuse and reset timing
+   * - R59
+     - top
+     - 4c82d47
+     - clock tree (stopped)
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - Row reuse and reset timing
+   * - R60
+     - top
+     - b0c250a
+     - final
+     - -15.5
+     - -0.048
+     - +6.6
+     - 134
+     - 1,049
+     - 7,562
+     - Row reuse and reset timing
+   * - R61
+     - top
+     - b0c250a
+     - final
+     - -80.6
+     - -2.514
+     - +6.7
+     - 134
+     - 0
+     - 7,574
+     - Row reuse and reset timing
+   * - R62
+     - top
+     - a1f309a
+     - final
+     - +1.0
+     - 0
+     - +7.2
+     - 2
+     - 0
+     - 7,317
+     - Row reuse and reset timing
+   * - R63
+     - top
+     - 6b438c1
+     - global routing, four threads
+     - -152.6
+     - -3.707
+     - -31.0
+     - 7
+     - -
+     - 7,324
+     - Row reuse and reset timing
+   * - R64
+     - top
+     - a1f309a
+     - global routing, four threads
+     - -206.0
+     - -10.713
+     - -60.6
+     - 531
+     - -
+     - 7,085
+     - Row reuse and reset timing
+   * - R65
+     - top
+     - 6b438c1
+     - closing ECO (stopped)
+     - -210.7
+     - -12.863
+     - -44.1
+     - 2
+     - -
+     - -
+     - Row reuse and reset timing
+   * - R66
+     - top
+     - 6b438c1
+     - final
+     - -7.5
+     - -0.034
+     - +7.3
+     - 3
+     - 0
+     - 7,417
+     - Row reuse and reset timing
+   * - R67
+     - top
+     - 6b438c1
+     - final, 1,244 nets unwired
+     - -
+     - -
+     - -
+     - 3
+     - -
+     - 7,417
+     - Row reuse and reset timing
+   * - R68
+     - top
+     - 6b438c1
+     - final
+     - -5.7
+     - -0.014
+     - +7.2
+     - 3
+     - 0
+     - 7,417
+     - Row reuse and reset timing
+   * - T29
+     - top
+     - 6b438c1
+     - sign-off groups on R68, slack failed
+     - -8.1
+     - -0.026
+     - +4.5
+     - -
+     - -
+     - -
+     - Row reuse and reset timing
+   * - R69
+     - top
+     - 6b438c1
+     - final
+     - -5.7
+     - -0.014
+     - +7.2
+     - 3
+     - 0
+     - 7,417
+     - Row reuse and reset timing
+   * - R70
+     - top
+     - 6b438c1
+     - final
+     - -5.7
+     - -0.014
+     - +7.2
+     - 3
+     - 0
+     - 7,417
+     - Row reuse and reset timing
+   * - R71
+     - top
+     - 1e9fdfa
+     - final
+     - +3.0
+     - 0
+     - +8.0
+     - 1
+     - 0
+     - 6,878
+     - Row reuse and reset timing
+   * - R72
+     - slice
+     - 5826325
+     - clock tree (stopped)
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - Row reuse and reset timing
+   * - R73
+     - slice
+     - 5826325
+     - clock tree (stopped)
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - Row reuse and reset timing
+   * - R74
+     - slice
+     - 5826325
+     - final
+     - +36.2
+     - 0
+     - +9.2
+     - -
+     - 0
+     - 4,108
+     - Row reuse and reset timing
+   * - R75
+     - slice
+     - 5826325
+     - final
+     - +39.2
+     - 0
+     - -1.3
+     - -
+     - 0
+     - 4,028
+     - Row reuse and reset timing
+   * - R76
+     - slice
+     - 5826325
+     - final
+     - +32.7
+     - 0
+     - -3.3
+     - -
+     - 0
+     - 4,052
+     - Row reuse and reset timing
+   * - S27
+     - slice
+     - 5826325
+     - sign-off timing groups on R76, slack failed
+     - +39.7
+     - 0
+     - -0.4
+     - -
+     - -
+     - -
+     - Row reuse and reset timing
+   * - R77
+     - top
+     - 5826325
+     - final
+     - +5.9
+     - 0
+     - +7.0
+     - -
+     - 0
+     - 7,031
+     - Row reuse and reset timing
+   * - R78
+     - slice
+     - 5826325
+     - final
+     - +32.5
+     - 0
+     - +7.0
+     - -
+     - 0
+     - 4,052
+     - Row reuse and reset timing
+   * - R79
+     - slice
+     - 3fabb38
+     - final (run of 3fabb38)
+     - +32.5
+     - 0
+     - +7.0
+     - 1
+     - 0
+     - 4,052
+     - Row reuse and reset timing
+   * - R80
+     - top
+     - 3fabb38
+     - final (run of 3fabb38)
+     - +9.2
+     - 0
+     - +7.0
+     - 1
+     - 0
+     - 7,143
+     - Row reuse and reset timing
+   * - S28
+     - slice
+     - 3fabb38
+     - sign-off of R79, SIGNOFF PASS
+     - +39.8
+     - 0
+     - +10.5
+     - -
+     - 0
+     - -
+     - Row reuse and reset timing
+   * - T30
+     - top
+     - 3fabb38
+     - sign-off of R80, SIGNOFF PASS
+     - +12.2
+     - 0
+     - +4.3
+     - -
+     - 0
+     - -
+     - Row reuse and reset timing
+   * - B36
+     - slice B0
+     - 3fabb38
+     - B0 ECO on R79
+     - -
+     - -
+     - -
+     - -
+     - 0
+     - -
+     - Row reuse and reset timing
+   * - B37
+     - top B0
+     - 3fabb38
+     - B0 ECO on R80
+     - -
+     - -
+     - -
+     - -
+     - 0
+     - -
+     - Row reuse and reset timing
+   * - S29
+     - slice B0
+     - 3fabb38
+     - sign-off of B36, SIGNOFF PASS
+     - +39.7
+     - 0
+     - +7.0
+     - -
+     - 0
+     - -
+     - Row reuse and reset timing
+   * - T31
+     - top B0
+     - 3fabb38
+     - sign-off of B37, SIGNOFF PASS
+     - +16.8
+     - 0
+     - +2.8
+     - -
+     - 0
+     - -
+     - Row reuse and reset timing
 
 In R5 to R14 the worst setup figure includes the scan output ports and
 scan_en, which the functional constraints timed as ordinary ports until commits
@@ -1720,3 +2138,13 @@ checkout of commit a1f309a (documents only after 9a7e7ab) on the replaced
 machine; every figure equals the release run's. The
 routers' DRC column is the sign-off command's for sign-off rows and the
 router's own for layout rows.
+R55 to R78 are the layouts of the repaired RTL (record *Row reuse and reset
+timing*), each on the commit named with the edits that the next commits
+made; R63 and R64 ran to global routing on four threads in clones, R63 with
+the release's constraints and R64 with the release's RTL, and R62 is the
+release's own top built again. B34 and B35 ran on three threads. S26, T28,
+T29 and S27 ran the sign-off command's layout or timing groups alone, so
+their verdicts are partial.
+R79 to T31 are the parts of one ``make signoff`` with ``--record`` on a clean
+checkout of commit 3fabb38, whose sign-off figures wrote ``runs/signoff.csv``;
+the flow's final figures of B36 and B37 were not read.
