@@ -196,11 +196,16 @@ Each reset enters through two-flop synchronizers, which assert at once and
 release on their own clock, and the logic behind them is reset
 synchronously. Because the synchronizers retime the release, a reset pin has
 no removal check against its clock. The constraints bound each reset pin to
-one core period (943 ps) up to its synchronizers, and on through their clear
-arcs to the outputs that they gate (``desc_ready``, ``vrd_valid``,
-``rpt_valid`` and ``cfg_ack``), pin to pin. The registers behind a
-synchronizer get 16 core periods from the pin, the shortest ``rst_n`` pulse,
-because they take the reset at any edge while it is held.
+one core period (943 ps) up to its synchronizers. For ``rst_n`` the bound
+goes on through the clear arcs of the three port synchronizers to
+``desc_ready``, ``vrd_valid`` and ``rpt_valid``, and since each port keeps its
+output budget, assertion must reach them within 563, 563 and 473 ps of the
+pin. Sign-off run T30 read 483.6, 460.2 and 387.7 ps. ``cfg_ack`` keeps a
+2.5 ns output budget, longer than the period, so no layout can meet that
+bound there. For it the check bounds ``rst_cfg_n`` to its synchronizer alone.
+In the router's timer on T30's extraction, ``rst_cfg_n`` reached the
+synchronizer 233 ps after the pin, and ``cfg_ack`` fell, through one clear
+arc and one gate, 826 ps after the pin.
 
 .. list-table::
    :header-rows: 1
