@@ -280,5 +280,9 @@ every chain on both revisions' netlists, utilization 53.71%, SLVT shares
 The picture ``doc/images/qer_top.png`` is the routed top of this run
 (``build/qer_top/final.png``), and ``doc/images/qer_top_gds.png`` its merged
 GDS. No further layout ran after this run, so the three misses have had no
-attempt of their own; ``signoff run --release`` and continuous integration
-were not run on this commit.
+attempt of their own, and ``signoff run --release`` was not run.
+Continuous integration (``.ci/run``) ran afterwards on commit 956dc49, which
+adds only run records and documents, in an empty clone with an empty
+``HOME``, from 08:13 to 08:30: 6 passed, 0 failed, 1,031 s, with
+``ci-sources-slice`` (coverage 3 of 3, mutants 2 of 2) in 288 s and
+``ci-sources-top`` in 1,028 s.
