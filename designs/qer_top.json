@@ -51,6 +51,7 @@
       "+test=reset_cfg",
       "+test=meters",
       "+test=reuse",
+      "+test=rate",
       "+test=random +seed=1"
     ]
   },

@@ -336,6 +336,12 @@ module qer_tb;
   int reset_low_edges = 0;
   int accept_edges [$];
 
+  // transfers seen by the rate run
+  bit rate_on = 0;
+  int rate_accepts [$];
+  int rate_edges [$];
+  bit [63:0] rate_reports [$];
+
   // core reset, driven only through these tasks
   // The bookkeeping is done here rather than on an edge event of rst_n,
   // because an edge-triggered block of the testbench was seen to miss a fall
@@ -425,6 +431,7 @@ module qer_tb;
         if (first_accept_after_clear < 0) first_accept_after_clear = cycle;
         accept_edges.push_back(cycle);
         if (accept_edges.size() > 8) void'(accept_edges.pop_front());
+        if (rate_on) rate_accepts.push_back(cycle);
         stream.push_back(item);
         inflight.push_back('{desc_count, cycle});
         desc_count++;
@@ -506,6 +513,10 @@ module qer_tb;
         transfers_naming[int'(sampled_rpt[59:48])]++;
         last_report_naming[int'(sampled_rpt[59:48])] = sampled_rpt;
         stream.push_back(item);
+        if (rate_on) begin
+          rate_edges.push_back(cycle);
+          rate_reports.push_back(sampled_rpt);
+        end
       end
     end
     consume();
@@ -2631,6 +2642,166 @@ module qer_tb;
   endtask
 
   //----------------------------------------------------------------------------
+  // run: report rate from a lone slice
+  localparam int RATE_SESSIONS = 40;
+  localparam int RATE_IDLE = 60;
+  localparam int RATE_LENGTH = 65535;
+  localparam longint RATE_BYTES = 2 * RATE_LENGTH;
+  localparam int RATE_WAIT = 2000;
+
+  task automatic wait_accepts(int count);
+    int waited;
+    waited = 0;
+    while (rate_accepts.size() < count) begin
+      @(posedge clk);
+      #(clk_period_ns * 0.2);
+      waited++;
+      if (waited > 4000) abort($sformatf("rate: %0d of %0d descriptors accepted", rate_accepts.size(), count));
+    end
+  endtask
+
+  task automatic rate_phase(int slice_number, int tick_value);
+    bit [31:0] keys [$];
+    int reports_of [int];
+    int idle;
+    int first;
+    int last;
+    int low;
+    int wrong_reason;
+    int wrong_bytes;
+    int unknown_index;
+    int missing;
+    int repeated;
+    bit [63:0] example;
+    int waited;
+
+    // sessions in way 0 of the slice
+    note($sformatf("rate: slice %0d, %0d sessions in way 0", slice_number, RATE_SESSIONS));
+    rpt_mode = 0;
+    for (int i = 0; i < RATE_SESSIONS; i++) begin
+      bit [31:0] key;
+      int index;
+      key = pick_key(slice_number, 0);
+      install_ok(make_policy(key, (1 << 22) - 1, (1 << 22) - 1, 8191, 8191, 1), index);
+      if (index != candidate(key, 0))
+        fail($sformatf("rate: key %08x installed at %03x, not in way 0 at %03x", key, index, candidate(key, 0)));
+      keys.push_back(key);
+      reports_of[candidate(key, 0)] = 0;
+    end
+    settle();
+
+    // Start the traffic early in a tick, so that every descriptor can be
+    // presented at once and the spacing below is exact.
+    set_time(at_tick(tick_value, 'h100));
+    rate_accepts.delete();
+    rate_edges.delete();
+    rate_reports.delete();
+    rate_on = 1;
+
+    // first packets, below the threshold
+    note($sformatf("rate: slice %0d, %0d packets of %0d bytes back to back", slice_number, RATE_SESSIONS,
+                   RATE_LENGTH));
+    foreach (keys[i]) send(keys[i], RATE_LENGTH);
+    traffic_on = 1;
+    wait_accepts(RATE_SESSIONS);
+    if (rate_accepts[RATE_SESSIONS - 1] - rate_accepts[0] != RATE_SESSIONS - 1)
+      fail($sformatf("rate: first packets accepted from edge %0d to %0d, not back to back", rate_accepts[0],
+                     rate_accepts[RATE_SESSIONS - 1]));
+    wait_cycles(RATE_IDLE);
+    #(clk_period_ns * 0.2);
+    if (rate_reports.size() != 0)
+      fail($sformatf("rate: %0d reports before any session of slice %0d crossed, first %016x", rate_reports.size(),
+                     slice_number, rate_reports[0]));
+
+    // second packets, one crossing per cycle
+    note($sformatf("rate: slice %0d, %0d crossing packets at consecutive edges", slice_number, RATE_SESSIONS));
+    foreach (keys[i]) send(keys[i], RATE_LENGTH);
+    wait_accepts(2 * RATE_SESSIONS);
+    idle = rate_accepts[RATE_SESSIONS] - rate_accepts[RATE_SESSIONS - 1] - 1;
+    if (idle != RATE_IDLE) fail($sformatf("rate: %0d idle cycles between the rounds, expected %0d", idle, RATE_IDLE));
+    if (rate_accepts[2 * RATE_SESSIONS - 1] - rate_accepts[RATE_SESSIONS] != RATE_SESSIONS - 1)
+      fail($sformatf("rate: crossing packets accepted from edge %0d to %0d, not at consecutive edges",
+                     rate_accepts[RATE_SESSIONS], rate_accepts[2 * RATE_SESSIONS - 1]));
+
+    // wait for the reports, then a while longer for any extra one
+    waited = 0;
+    while (rate_reports.size() < RATE_SESSIONS && waited < RATE_WAIT) begin
+      @(posedge clk);
+      waited++;
+    end
+    wait_cycles(RATE_SESSIONS);
+    #(clk_period_ns * 0.2);
+    rate_on = 0;
+    if (rate_reports.size() == 0) begin
+      fail($sformatf("rate: no report from slice %0d within %0d cycles", slice_number, RATE_WAIT));
+      drain_reports();
+      return;
+    end
+
+    // With rpt_ready held high, every cycle with rpt_valid high is a transfer.
+    first = rate_edges[0];
+    if (rate_reports.size() >= RATE_SESSIONS) begin
+      last = rate_edges[RATE_SESSIONS - 1];
+      low = last - first + 1 - RATE_SESSIONS;
+    end else begin
+      last = rate_edges[rate_edges.size() - 1];
+      low = cycle - first + 1 - rate_reports.size();
+    end
+    note($sformatf("rate: slice %0d, %0d reports from cycle %0d to %0d, rpt_valid low in %0d cycles",
+                   slice_number, rate_reports.size(), first, last, low));
+    if (rate_reports.size() != RATE_SESSIONS)
+      fail($sformatf("rate: slice %0d sent %0d reports for %0d crossings", slice_number, rate_reports.size(),
+                     RATE_SESSIONS));
+    if (low != 0)
+      fail($sformatf("rate: slice %0d, rpt_valid low in %0d of the %0d cycles from the first report to the last",
+                     slice_number, low, last - first + 1));
+
+    // reason, byte count and index of every report
+    wrong_reason = 0;
+    wrong_bytes = 0;
+    unknown_index = 0;
+    example = 0;
+    foreach (rate_reports[i]) begin
+      bit [63:0] word;
+      int index;
+      word = rate_reports[i];
+      index = int'(word[59:48]);
+      if (example == 0 && (word[63:62] != REASON_CROSSED || word[39:0] != RATE_BYTES || !reports_of.exists(index)))
+        example = word;
+      if (word[63:62] != REASON_CROSSED) wrong_reason++;
+      if (word[39:0] != RATE_BYTES) wrong_bytes++;
+      if (reports_of.exists(index))
+        reports_of[index]++;
+      else
+        unknown_index++;
+    end
+    missing = 0;
+    repeated = 0;
+    foreach (reports_of[index]) begin
+      if (reports_of[index] == 0) missing++;
+      if (reports_of[index] > 1) repeated++;
+    end
+    if (wrong_reason != 0)
+      fail($sformatf("rate: slice %0d, %0d reports without reason 1, first wrong report %016x", slice_number,
+                     wrong_reason, example));
+    if (wrong_bytes != 0)
+      fail($sformatf("rate: slice %0d, %0d reports without a byte count of %0d, first wrong report %016x",
+                     slice_number, wrong_bytes, RATE_BYTES, example));
+    if (unknown_index != 0)
+      fail($sformatf("rate: slice %0d, %0d reports name no session of the run", slice_number, unknown_index));
+    if (missing != 0 || repeated != 0)
+      fail($sformatf("rate: slice %0d, %0d sessions without a report, %0d with more than one", slice_number,
+                     missing, repeated));
+    drain_reports();
+  endtask
+
+  // westernmost and easternmost slice
+  task automatic test_rate();
+    rate_phase(0, 1700);
+    rate_phase(SLICES - 1, 1702);
+  endtask
+
+  //----------------------------------------------------------------------------
   // run: random commands under random traffic
   function automatic policy_t random_policy(bit [31:0] key);
     policy_t policy;
@@ -2744,6 +2915,7 @@ module qer_tb;
       "random": test_random();
       "meters": test_meters();
       "reuse": test_reuse();
+      "rate": test_rate();
       default: abort($sformatf("unknown test %s", test_name));
     endcase
     finish_run();
