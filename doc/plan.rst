@@ -182,27 +182,30 @@ room and no crossing is entering. Backpressure on ``rpt_ready`` therefore
 delays a report but never loses it, and it never reaches the verdict path.
 Beside its queue, each slice keeps a record of the reports it has sent that
 have not yet been transferred on ``rpt_data``, up to 8
-(``REPORT_SENT_DEPTH``). The round trip from a western slice to the port and
-back is longer than 8 cycles, so such a slice alone sends fewer than one
-report a cycle, but the merge still takes one a cycle from several slices.
-Sixteen entries would have grown the slice past its outline goal. It offers its queue head only while the record has room, so once
-raised its ``rpt_valid`` stays high until taken. A row is named while its
-owed flag is set, a queued report names it, or the record does. A lookup
-slot returns this as bits 2 and 5 of its result, and the command engine gives
-no named row to a new session.
+(``REPORT_SENT_DEPTH``). It offers its queue head only while the record has
+room, so once raised its ``rpt_valid`` stays high until taken. A record
+entry is taken for 8 cycles by a report of slice 0 or 1 that meets no wait
+(5 to reach ``rpt_data`` and 3 for its notice, below), and for fewer by the
+other slices' reports, so any one slice alone can send a report every cycle.
+A row is named while its owed flag is set, a queued report names it, or the
+record does. A lookup slot returns this as bits 2 and 5 of its result, and
+the command engine gives no named row to a new session.
 
 **Report merge.** The top merges the slices' reports towards the east end in
 four hops, one below each pair of slices, into the output register that
-drives ``rpt_data``. Each transfer there (``rpt_valid`` and ``rpt_ready``
-high at a ``clk`` edge) is registered at the east end and sent west along
-the hops as a notice of the sending slice's number, one register a hop. The
-hop of that slice's pair hands it to the slice as a one-cycle pulse on
-``rpt_done``, which the slice registers once and uses to retire its oldest
-record entry, because the reports of one slice leave in the order sent. The
-row is free again 4 core cycles after the transfer for slices 6 and 7 and 7
-cycles for slices 0 and 1. A command's lookup reads the named flags at least
-30 core cycles after its ``cfg_req`` rises, so a report that the host has
-seen transferred before it starts a command no longer blocks that command.
+drives ``rpt_data``. A report taken from a slice at a ``clk`` edge reaches
+that register 4 edges later from slices 0 and 1 and one edge later from
+slices 6 and 7. Each transfer there (``rpt_valid`` and ``rpt_ready`` high at
+a ``clk`` edge) is registered at the east end as a notice of the sending
+slice's number, which goes to all four hops in the next cycle, a wire of up
+to about 800 um. The hop of that slice's pair registers it and hands it to
+the slice as a one-cycle pulse on ``rpt_done``, which retires the slice's
+oldest record entry at the next edge, because the reports of one slice
+leave in the order sent. The row is thus free again from the second edge
+after the transfer, for every slice. A command's lookup reads the named flags at
+least 30 core cycles after its ``cfg_req`` rises, so a report that the host
+has seen transferred before it starts a command no longer blocks that
+command.
 
 
 Memories

@@ -28,12 +28,10 @@ module qer_report_hop
   input  logic                        out_ready,
   output logic [REPORT_BITS-1:0]      out_data,
 
-  // transfer notices from the east end: the slice of a report transferred on
-  // rpt_data, passed on west and handed to the slice that sent it
+  // transfer notice from the east end: the slice of a report transferred on
+  // rpt_data, handed to the slice that sent it
   input  logic                        done_valid,
   input  logic [2:0]                  done_slice,
-  output logic                        done_west_valid,
-  output logic [2:0]                  done_west_slice,
   output logic                        local_done [2]
 );
 
@@ -116,18 +114,15 @@ module qer_report_hop
     end
   end
 
-  // Transfer notices, one register a hop
+  // Transfer notice, registered once beside the pair
   always_ff @(posedge clk) begin
     if (!rst_q) begin
-      done_west_valid <= 1'b0;
       local_done[0] <= 1'b0;
       local_done[1] <= 1'b0;
     end else begin
-      done_west_valid <= done_valid && done_slice < 3'(FIRST_SLICE);
       local_done[0] <= done_valid && done_slice == 3'(FIRST_SLICE);
       local_done[1] <= done_valid && done_slice == 3'(FIRST_SLICE + 1);
     end
-    done_west_slice <= done_slice;
   end
 
   // Offer the granted head

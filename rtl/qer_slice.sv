@@ -492,16 +492,6 @@ module qer_slice
   logic owed1;
   logic named0;
   logic named1;
-  logic rpt_done_q;
-
-  // The transfer notice comes from the top's report chain, one register in
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      rpt_done_q <= 1'b0;
-    end else begin
-      rpt_done_q <= rpt_done;
-    end
-  end
 
   // Query the owed flags of a lookup's two rows, or of a move's source
   logic [7:0] query_row0;
@@ -528,7 +518,7 @@ module qer_slice
     .query_named1 (named1),
     .rpt_valid    (rpt_valid),
     .rpt_ready    (rpt_ready),
-    .rpt_done     (rpt_done_q),
+    .rpt_done     (rpt_done),
     .rpt_reason   (rpt_reason),
     .rpt_index    (rpt_index),
     .rpt_bytes    (rpt_bytes)

@@ -676,8 +676,8 @@ module qer_top
   logic                   report_valid [REPORT_HOPS];
   logic                   report_ready [REPORT_HOPS];
   logic [REPORT_BITS-1:0] report_data [REPORT_HOPS];
-  logic                   done_valid [REPORT_HOPS+1];
-  logic [2:0]             done_slice [REPORT_HOPS+1];
+  logic                   done_valid;
+  logic [2:0]             done_slice;
 
   assign report_rst_n[REPORT_HOPS] = east_rst_n;
 
@@ -714,11 +714,9 @@ module qer_top
       .out_valid    (report_valid[hop]),
       .out_ready    (report_ready[hop]),
       .out_data     (report_data[hop]),
-      .done_valid      (done_valid[hop+1]),
-      .done_slice      (done_slice[hop+1]),
-      .done_west_valid (done_valid[hop]),
-      .done_west_slice (done_slice[hop]),
-      .local_done      ('{slice_rpt_done[2*hop], slice_rpt_done[2*hop+1]})
+      .done_valid   (done_valid),
+      .done_slice   (done_slice),
+      .local_done   ('{slice_rpt_done[2*hop], slice_rpt_done[2*hop+1]})
     );
   end
 
@@ -744,19 +742,17 @@ module qer_top
   assign rpt_data = {report_out_data[53:52], 2'd0, report_out_data[51:40], 8'd0, report_out_data[39:0]};
 
   // Each transfer on rpt_data goes back west as a notice to the slice that
-  // sent the report, which then frees the report's row
+  // sent the report, which then frees the report's row. The notice reaches
+  // every hop in the cycle after this register, so that the round trip of a
+  // report and its notice fits the slice's record for every slice.
   always_ff @(posedge clk) begin
     if (!east_rst_n) begin
-      done_valid[REPORT_HOPS] <= 1'b0;
+      done_valid <= 1'b0;
     end else begin
-      done_valid[REPORT_HOPS] <= rpt_valid && rpt_ready;
+      done_valid <= rpt_valid && rpt_ready;
     end
-    done_slice[REPORT_HOPS] <= report_out_data[51:49];
+    done_slice <= report_out_data[51:49];
   end
-
-  logic unused_done;
-
-  assign unused_done = ^{done_valid[0], done_slice[0]};
 
   // Register port: command engine on clk, handshake on clk_cfg
   logic        request;
