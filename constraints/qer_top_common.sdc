@@ -31,10 +31,18 @@ source /opt/signoff/sdc.tcl
 set core [at_mean_arrival clk]
 set register_port [at_mean_arrival clk_cfg]
 
+# Hold guard on the core's functional inputs, for the flow's repair only
+# The top alone counts its port budgets from its own registers' mean clock arrival. Flat timing of the
+# block counts them from all its registers, the slices' too, whose clocks arrive earlier on the mean
+# (at FF by about 12 ps on T30), so that an input's hold there reads that much worse. The flow's stages set
+# port_hold_guard_ps and repair hold against a minimum input delay lowered by it; sign-off reads the
+# specification's minimum of 0.
+set core_input_min [expr {[info exists ::port_hold_guard_ps] ? -$::port_hold_guard_ps : 0}]
+
 # Descriptors, north edge
 set descriptor_inputs [get_ports {desc_valid desc_data[*]}]
 set_input_delay {*}$core -max 380 $descriptor_inputs
-set_input_delay {*}$core -min 0 $descriptor_inputs
+set_input_delay {*}$core -min $core_input_min $descriptor_inputs
 set_output_delay {*}$core -max 380 [get_ports desc_ready]
 set_output_delay {*}$core -min 0 [get_ports desc_ready]
 
@@ -45,7 +53,7 @@ set_output_delay {*}$core -min 0 $verdict_outputs
 
 # Reports, east end
 set_input_delay {*}$core -max 470 [get_ports rpt_ready]
-set_input_delay {*}$core -min 0 [get_ports rpt_ready]
+set_input_delay {*}$core -min $core_input_min [get_ports rpt_ready]
 set report_outputs [get_ports {rpt_valid rpt_data[*]}]
 set_output_delay {*}$core -max 470 $report_outputs
 set_output_delay {*}$core -min 0 $report_outputs

@@ -81,9 +81,10 @@ set memory_clock_pins {clk rclk wclk}
 set memory_clock_buffer BUFx12f_ASAP7_75t_L
 set memory_clock_delay_buffer BUFx2_ASAP7_75t_L
 set memory_clock_wire_driver BUFx16f_ASAP7_75t_L
-# The targets apply to the placement estimate, which reads these feeds 0 to 20 ps later than
-# extraction does, so the routed offsets land at or above 25 ps at FF.
-set memory_clock_offset {slow 38 fast 24}
+# The targets apply to the placement estimate when the memories are attached. On S28 macro 0's
+# counter memory was attached at 24.1 ps against a target of 24 and read 23.0 ps on sign-off's
+# extraction, so the FF target keeps 1 ps over the 25 ps that the routed offsets must reach.
+set memory_clock_offset {slow 38 fast 26}
 set memory_clock_largest_offset {slow 80 fast 50}
 # Hold at the tree keeps this much over the repair margin. The balanced tree clocks the idle flags
 # at the mean, where the tree builder's own balance clocked them early, and the scan input path into

@@ -4,6 +4,8 @@
 # clock-to-output and hides hold misses at the parent.
 source $::env(FLOW_DIR)/top/settings.tcl
 source $::env(FLOW_DIR)/common/platform.tcl
+# The views carry the specification's port budgets, without the flow's hold guard
+unset ::port_hold_guard_ps
 read_db $::env(OUT)/final.odb
 set ::clock_tree_built 1
 read_sdc $::env(SDC)

@@ -59,7 +59,15 @@ estimate_parasitics -placement
 read_sdc $::env(SDC)
 estimate_parasitics -placement
 repair_timing -setup -setup_margin $cts_setup_margin
+# Hold repair may also use the kit's hold buffers, each of which gives up to three plain buffers'
+# delay. Most of the tree stage's hold buffers sit on scan inputs in the south band, whose horizontal
+# tracks global routing fills: on R83, 3,449 plain buffers (1,610 of them on the aggregate bank's scan
+# inputs) left an overflow of 237 tracks there and the closing ECO's routes did not close; on R85,
+# 1,973 cells, 1,967 of them hold buffers, left 10.
+set hold_cells [get_lib_cells {*/HB1xp67_ASAP7_75t_* */HB2xp67_ASAP7_75t_* */HB3xp67_ASAP7_75t_* */HB4xp67_ASAP7_75t_*}]
+unset_dont_use $hold_cells
 repair_timing -hold -hold_margin $hold_margin
+set_dont_use $hold_cells
 detailed_placement
 check_placement
 

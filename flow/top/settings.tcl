@@ -134,6 +134,9 @@ set clock_delay_longest 5
 # The hold margin covers the next revision's 10 ps hold uncertainty.
 set cts_setup_margin 10
 set hold_margin 12
+# Hold on the core inputs is repaired against a minimum input delay lowered by this much, since flat
+# timing counts the port budgets from a register about 12 ps earlier at FF (see the constraints).
+set port_hold_guard_ps 15
 
 # Global routing
 # The placed top routed globally with no overflow only at full capacity: its horizontal wiring fills
