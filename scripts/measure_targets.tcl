@@ -98,7 +98,8 @@ proc area {inst} {
 
 if {"layout" in $parts} {
     # Measure the cell area, the SLVT cells and the hold buffers
-    # The hold repair names each buffer it inserts hold<N>.
+    # The hold repair names each buffer it inserts hold<N>, a plain buffer or, at the top's tree stage, one
+    # of the kit's hold buffers.
     set cell_area 0.0
     set slvt 0
     set hold_area 0.0
@@ -109,7 +110,7 @@ if {"layout" in $parts} {
         if {[string match *_SL $master_name]} {
             incr slvt
         }
-        if {[regexp {^hold[0-9]+$} [$inst getName]] && [string match BUF* $master_name]} {
+        if {[regexp {^hold[0-9]+$} [$inst getName]] && [regexp {^(BUF|HB)} $master_name]} {
             incr hold_count
             set hold_area [expr {$hold_area + [area $inst]}]
         }
