@@ -141,7 +141,7 @@ if {$violations > 0} {
 # and otherwise a larger driver (two steps over touchup_far ps); only the changed nets are routed
 # again. Larger drivers take hold from the paths through them, so each round also mends the ends
 # under the hold margin as the passes do. Rounds go on while nets are over or ends under the margin,
-# eight at most; the extraction after the last round only reports. Five left 13 nets over on trial
+# ten at most; the extraction after the last round only reports. Five left 13 nets over on trial
 # B26, new routes of the fifth round's changes, and sign-off read 134 ps on one of them.
 if {$pass eq "eco_b0_2"} {
     set touchup_slew 100
@@ -183,7 +183,7 @@ if {$pass eq "eco_b0_2"} {
         }
         return [$inst getLocation]
     }
-    set touchup_rounds 8
+    set touchup_rounds 10
     for {set round 1} {1} {incr round} {
         extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules -allow_connection_faults
         write_spef $::env(OUT)/${pass}_touchup$round.spef
@@ -256,7 +256,18 @@ if {$pass eq "eco_b0_2"} {
             # to its loads, which then drives them. A load under dont_touch (a clock gate's enable) takes no
             # buffer ahead of it, and such a net gets a larger driver where there is one.
             set where [expr {$span > $touchup_span ? 0.5 : ([dict exists $touchup_sizes $family] ? 0.0 : 0.2)}]
-            if {$where > 0.0 && ![catch {insert_buffer -buffer_cell BUFx6f_ASAP7_75t_$flavour \
+            # A driver with no larger size on a short net first takes the SLVT flavour of its cell, in
+            # place: on the run of commit 60077c1 an FAx1 in a meter fence drove a repeater that the
+            # fence had pushed 8.4 um away, and sign-off read 118.9 ps there. Its repeater, if it still
+            # needs one, is a BUFx4, whose input loads the weak driver half as much as a BUFx6f's.
+            if {$where == 0.2 && $flavour ne "SL" && [[ord::get_db] findMaster "${family}_SL"] ne "NULL"} {
+                $inst swapMaster [[ord::get_db] findMaster "${family}_SL"]
+                lappend moved $inst
+                puts [format "eco: %s, %s to %s_SL at %.1f ps" [get_full_name $net] $master $family $worst]
+                continue
+            }
+            set repeater_cell [expr {$where == 0.2 ? "BUFx4_ASAP7_75t_$flavour" : "BUFx6f_ASAP7_75t_$flavour"}]
+            if {$where > 0.0 && ![catch {insert_buffer -buffer_cell $repeater_cell \
                     -load_pins [lmap load $loads {get_full_name $load}] -buffer_name touchup \
                     -net_name touchup_net} repeater]} {
                 # Take the repeater out of its loads' fence group
