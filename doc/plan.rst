@@ -661,6 +661,11 @@ the model, with the slices where they stand in the top.
        row with a queued report, an owed report taken by the queue, and the
        row that a MOVE has left, each answered BUSY until the last report
        naming the row has been transferred
+   * - report rate
+     - ``rpt_ready`` held high while one session of slice 0, and then of
+       slice 7, crosses its threshold in every cycle for 40 cycles: the 40
+       reports leave in 40 consecutive cycles, each with reason 1 and its
+       byte count
    * - long idle with time preset
      - idle flags across the half and full wrap, reached by writing TIME
    * - core reset alone

@@ -2059,6 +2059,171 @@ it in this folder.
      - 0
      - -
      - Row reuse and reset timing
+   * - R81
+     - slice
+     - a1066d9
+     - final
+     - +31.1
+     - 0
+     - +11.8
+     - 1
+     - 0
+     - 4,043
+     - Report rate and the three open targets
+   * - R82
+     - top
+     - a1066d9
+     - detailed routing (stopped)
+     - -175.4
+     - -8.5
+     - -92.9
+     - 239
+     - -
+     - 6,948
+     - Report rate and the three open targets
+   * - R83
+     - top
+     - a1066d9
+     - closing ECO (stopped)
+     - -140.3
+     - -5.8
+     - -76.4
+     - 237
+     - 3,680
+     - 6,951
+     - Report rate and the three open targets
+   * - R84
+     - slice
+     - 758ee28
+     - final
+     - +30.7
+     - 0
+     - +6.7
+     - 1
+     - 0
+     - 4,044
+     - Report rate and the three open targets
+   * - R85
+     - top
+     - 758ee28
+     - final
+     - +8.4
+     - 0
+     - +8.0
+     - 10
+     - 0
+     - 6,835
+     - Report rate and the three open targets
+   * - R86
+     - slice
+     - 60077c1
+     - final (run of 60077c1)
+     - +30.7
+     - 0
+     - +6.7
+     - 1
+     - 0
+     - 4,044
+     - Report rate and the three open targets
+   * - R87
+     - top
+     - 60077c1
+     - final (run of 60077c1)
+     - +8.4
+     - 0
+     - +8.0
+     - 10
+     - 0
+     - 6,835
+     - Report rate and the three open targets
+   * - S30
+     - slice
+     - 60077c1
+     - sign-off of R86, SIGNOFF PASS
+     - +36.2
+     - 0
+     - +9.2
+     - -
+     - 0
+     - -
+     - Report rate and the three open targets
+   * - T32
+     - top
+     - 60077c1
+     - sign-off of R87, SIGNOFF PASS
+     - +19.2
+     - 0
+     - +4.9
+     - -
+     - 0
+     - -
+     - Report rate and the three open targets
+   * - B38
+     - slice B0
+     - 60077c1
+     - B0 ECO on R86
+     - -
+     - -
+     - -
+     - -
+     - 0
+     - -
+     - Report rate and the three open targets
+   * - B39
+     - top B0
+     - 60077c1
+     - B0 ECO on R87
+     - -
+     - -
+     - -
+     - -
+     - 0
+     - -
+     - Report rate and the three open targets
+   * - S31
+     - slice B0
+     - 60077c1
+     - sign-off of B38, SIGNOFF PASS
+     - +36.2
+     - 0
+     - +5.9
+     - -
+     - 0
+     - -
+     - Report rate and the three open targets
+   * - T33
+     - top B0
+     - 60077c1
+     - sign-off of B39, SIGNOFF FAIL (transition)
+     - -
+     - -
+     - -
+     - -
+     - 0
+     - -
+     - Report rate and the three open targets
+   * - B40
+     - top B0
+     - e82c568
+     - B0 ECO on R87
+     - -
+     - -
+     - -
+     - -
+     - 0
+     - -
+     - Report rate and the three open targets
+   * - T34
+     - top B0
+     - e82c568
+     - sign-off of B40, SIGNOFF PASS
+     - +17.7
+     - 0
+     - +4.6
+     - -
+     - 0
+     - -
+     - Report rate and the three open targets
 
 In R5 to R14 the worst setup figure includes the scan output ports and
 scan_en, which the functional constraints timed as ordinary ports until commits
@@ -2148,3 +2313,11 @@ their verdicts are partial.
 R79 to T31 are the parts of one ``make signoff`` with ``--record`` on a clean
 checkout of commit 3fabb38, whose sign-off figures wrote ``runs/signoff.csv``;
 the flow's final figures of B36 and B37 were not read.
+R81 to R85 are the layouts of the RTL with the transfer notice to all hops
+(record *Report rate and the three open targets*), each on the commit named
+with the edits that the next commits made; R82 and R83 were stopped, and
+their figures are global routing's estimate (R82, R83) and, for R83's router
+violations, the closing ECO's first touch-up. R85 ran in a clone. R86 to T34
+are the parts of one ``make signoff`` with ``--record`` on a clean checkout
+of commit 60077c1, and of the top's B0 made again at commit e82c568 in the
+same build; S30, T32, S31 and T34 wrote ``runs/signoff.csv``.
