@@ -235,3 +235,19 @@ Continuous integration ran beside B40 in a clone of e82c568 with an empty
 
 ``runs/signoff.csv`` holds the figures that S30, T32, S31 and T34 wrote with
 ``--record``; ``signoff/pending`` was removed, since nothing is open.
+
+Release bars
+------------
+
+``signoff run --release`` then ran in the same build on commit cbe1187, whose
+files differ from e82c568 only in ``runs/signoff.csv`` and the removed
+``signoff/pending``, one configuration at a time, each with its own output
+folder::
+
+    SIGNOFF PASS qer_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS qer_slice_b0: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    SIGNOFF PASS qer_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+They ran from 16:21 to 16:30 (S32), 16:30 to 16:40 (S33) and 16:40 to 17:31
+(T35). The run on ``qer_top_b0`` was not started, since the session's time
+ran out, so no release is declared for this RTL.

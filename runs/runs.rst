@@ -2224,6 +2224,39 @@ it in this folder.
      - 0
      - -
      - Report rate and the three open targets
+   * - S32
+     - slice
+     - cbe1187
+     - sign-off --release of R86, SIGNOFF PASS
+     - -
+     - -
+     - -
+     - -
+     - 0
+     - -
+     - Report rate and the three open targets
+   * - S33
+     - slice B0
+     - cbe1187
+     - sign-off --release of B38, SIGNOFF PASS
+     - -
+     - -
+     - -
+     - -
+     - 0
+     - -
+     - Report rate and the three open targets
+   * - T35
+     - top
+     - cbe1187
+     - sign-off --release of R87, SIGNOFF PASS
+     - -
+     - -
+     - -
+     - -
+     - 0
+     - -
+     - Report rate and the three open targets
 
 In R5 to R14 the worst setup figure includes the scan output ports and
 scan_en, which the functional constraints timed as ordinary ports until commits
@@ -2320,4 +2353,5 @@ their figures are global routing's estimate (R82, R83) and, for R83's router
 violations, the closing ECO's first touch-up. R85 ran in a clone. R86 to T34
 are the parts of one ``make signoff`` with ``--record`` on a clean checkout
 of commit 60077c1, and of the top's B0 made again at commit e82c568 in the
-same build; S30, T32, S31 and T34 wrote ``runs/signoff.csv``.
+same build; S30, T32, S31 and T34 wrote ``runs/signoff.csv``. S32, S33 and
+T35 are the release bars on commit cbe1187 in that build.
