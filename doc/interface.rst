@@ -532,11 +532,13 @@ Reports never delay verdicts.
 
 Each slice has a report queue of four entries. A crossing enters the queue if
 it has room. Otherwise the session's ``owed`` flag is set. In a cycle in which
-the queue has room and no crossing is entering it, the owed flag with the
-lowest local index {way, row} is cleared and a reason-2 report for that
-session enters the queue. A crossing that finds the queue full while its
-session's flag is already set is merged into the owed report. The report merge
-in the top sends reports from the queues to ``rpt_data`` at one per cycle.
+the queue has room, no crossing is entering it, no MOVE slot is written back
+and no owed flag has been cleared or moved in the two cycles before, the owed
+flag with the lowest local index {way, row} is cleared and a reason-2 report
+for that session enters the queue, so owed reports enter at most one every
+three cycles. A crossing that finds the queue full while its session's flag
+is already set is merged into the owed report. The report merge in the top
+sends reports from the queues to ``rpt_data`` at one per cycle.
 
 A row is named while its owed flag is set or a report that names it has not
 yet been transferred on ``rpt_data``, whether that report waits in a queue or

@@ -177,9 +177,12 @@ request falling, and it takes at most 5 core cycles (4.7 ns).
 
 **Reports.** Each slice has a queue of four reports and an owed flag per
 session in flip-flops. A crossing that finds the queue full sets the flag,
-and the queue refills from the flags, lowest index first, whenever it has
-room and no crossing is entering. Backpressure on ``rpt_ready`` therefore
-delays a report but never loses it, and it never reaches the verdict path.
+and the queue refills from the flags, lowest index first, in a cycle in which
+it has room, no crossing is entering, no MOVE slot is written back and no flag
+has been cleared or moved in the two cycles before, since the search for the
+lowest flag takes two register stages; owed reports thus enter at most one
+every three cycles. Backpressure on ``rpt_ready`` therefore delays a report
+but never loses it, and it never reaches the verdict path.
 Beside its queue, each slice keeps a record of the reports it has sent that
 have not yet been transferred on ``rpt_data``, up to 8
 (``REPORT_SENT_DEPTH``). It offers its queue head only while the record has
