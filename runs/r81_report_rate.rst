@@ -251,3 +251,93 @@ folder::
 They ran from 16:21 to 16:30 (S32), 16:30 to 16:40 (S33) and 16:40 to 17:31
 (T35). The run on ``qer_top_b0`` was not started, since the session's time
 ran out, so no release is declared for this RTL.
+
+The run of commit 0b46afd and the release
+-----------------------------------------
+
+The build of the runs above was lost with the machine, so the whole run was
+repeated on a new machine, in a clean clone of commit 0b46afd (whose layout
+inputs are those of e82c568) with an empty build folder: one ``make signoff
+SIGNOFF_FLAGS=--record`` from 18:55 to 21:03 on 23 December, eight threads a
+level on cores 7 to 14, with ``scripts/memory_watch.sh`` beside it. It rebuilt
+both levels (R88 the slice, R89 the top), ran the sign-off command on both
+(S34, T36), the project's checks on A0, B0's ECOs (B41, B42), the sign-off
+command on B0 (S35, T37) and the project's checks on B0, and ended without an
+error. ``make b0-counts`` followed in the same build.
+
+Every figure equals that of the runs of 60077c1 and e82c568:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 26 20 44
+
+   * - Run
+     - What
+     - Verdict
+     - Main figures
+   * - R88, R89
+     - slice and top layouts, A0
+     - built
+     - slice +30.7 / +6.7 ps, 53.7%; top +8.4 / +8.0 ps, 77.6%, overflow 10
+       tracks, no router violation; the top's layout picture and GDS
+       picture are byte for byte those of R87
+   * - S34
+     - sign-off of ``qer_slice``
+     - SIGNOFF PASS, 28 checks
+     - setup +36.2 ps SS, hold +9.2 ps FF, 76.6 mW
+   * - T36
+     - sign-off of ``qer_top``
+     - SIGNOFF PASS, 29 checks
+     - setup +19.2 ps SS, hold +4.9 ps FF, 620.8 mW
+   * - own A0
+     - ``make signoff-scripts`` on S34 and T36
+     - PASS
+     - memory clock 28.9 ps at FF; top skew 22.0 / 22.8 ps; flat top
+       +25.9 ps setup SS, +4.9 ps hold FF
+   * - B41, B42
+     - B0 ECOs on R88 and R89 with S34's and T36's extraction
+     - built
+     - the top's touch-up left one net over 100 ps after ten rounds, and
+       204 touch-up repeaters, 4 driven by another
+   * - S35
+     - sign-off of ``qer_slice_b0``
+     - SIGNOFF PASS, 29 checks
+     - setup +36.2 ps, hold +5.9 ps
+   * - T37
+     - sign-off of ``qer_top_b0``
+     - SIGNOFF PASS, 30 checks
+     - setup +17.7 ps, hold +4.6 ps
+   * - own B0
+     - ``make signoff-scripts-b0`` on S35 and T37, ``make b0-counts``
+     - PASS
+     - slice 10 changed (0.04%), top 747 (1.63%); top skew 22.3 / 22.8 ps;
+       flat top +20.5 ps setup SS, +4.6 ps hold FF
+
+The reset paths in the setup reports at SS of T36 (the same as T32) and T37::
+
+    rst_n -> desc_ready  T36 371.7 ps, slack +191.3 ps   T37 372.9 ps, slack +190.1 ps
+    rst_n -> vrd_valid   T36 463.8 ps, slack +99.2 ps    T37 468.9 ps, slack +94.1 ps
+    rst_n -> rpt_valid   T36 328.2 ps, slack +144.8 ps   T37 327.8 ps, slack +145.2 ps
+
+``--record`` wrote ``runs/signoff.csv`` again, and it came out unchanged. The
+kernel's out-of-memory killer again stopped four of the sign-off command's
+proof processes in the top's mutant checks (T36 and T37); both checks passed
+without them, with the survivors of the record *Top testbench against the
+mutant survivors* unproved.
+
+``signoff run --release`` then ran in the same build on commit 82ae3d5, which
+changes only two documents' text against 0b46afd, one configuration at a
+time, each with its own output folder::
+
+    SIGNOFF PASS qer_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS qer_slice_b0: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    SIGNOFF PASS qer_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+    SIGNOFF PASS qer_top_b0: 31 passed; not applicable: antenna, rebuilt, faults
+
+They ran from 21:07 to 21:18 (S36), 21:18 to 21:31 (S37), 21:31 to 22:06
+(T38) and 22:06 to 22:41 (T39), and each one's record check compared its
+figures with ``runs/signoff.csv`` and passed. The out-of-memory killer
+stopped the top's mutant proofs in T38 and T39 too, and both mutant checks
+passed without them. With all four passing and
+nothing open, revisions A0 and B0 are released as release 1.2 at commit
+82ae3d5.

@@ -2257,6 +2257,138 @@ it in this folder.
      - 0
      - -
      - Report rate and the three open targets
+   * - R88
+     - slice
+     - 0b46afd
+     - final (run of 0b46afd)
+     - +30.7
+     - 0
+     - +6.7
+     - 1
+     - 0
+     - 4,044
+     - Report rate and the three open targets
+   * - R89
+     - top
+     - 0b46afd
+     - final (run of 0b46afd)
+     - +8.4
+     - 0
+     - +8.0
+     - 10
+     - 0
+     - 6,835
+     - Report rate and the three open targets
+   * - S34
+     - slice
+     - 0b46afd
+     - sign-off of R88, SIGNOFF PASS
+     - +36.2
+     - 0
+     - +9.2
+     - -
+     - 0
+     - -
+     - Report rate and the three open targets
+   * - T36
+     - top
+     - 0b46afd
+     - sign-off of R89, SIGNOFF PASS
+     - +19.2
+     - 0
+     - +4.9
+     - -
+     - 0
+     - -
+     - Report rate and the three open targets
+   * - B41
+     - slice B0
+     - 0b46afd
+     - B0 ECO on R88
+     - -
+     - -
+     - -
+     - -
+     - 0
+     - -
+     - Report rate and the three open targets
+   * - B42
+     - top B0
+     - 0b46afd
+     - B0 ECO on R89
+     - -
+     - -
+     - -
+     - -
+     - 0
+     - -
+     - Report rate and the three open targets
+   * - S35
+     - slice B0
+     - 0b46afd
+     - sign-off of B41, SIGNOFF PASS
+     - +36.2
+     - 0
+     - +5.9
+     - -
+     - 0
+     - -
+     - Report rate and the three open targets
+   * - T37
+     - top B0
+     - 0b46afd
+     - sign-off of B42, SIGNOFF PASS
+     - +17.7
+     - 0
+     - +4.6
+     - -
+     - 0
+     - -
+     - Report rate and the three open targets
+   * - S36
+     - slice
+     - 82ae3d5
+     - sign-off --release of R88, SIGNOFF PASS
+     - -
+     - -
+     - -
+     - -
+     - 0
+     - -
+     - Report rate and the three open targets
+   * - S37
+     - slice B0
+     - 82ae3d5
+     - sign-off --release of B41, SIGNOFF PASS
+     - -
+     - -
+     - -
+     - -
+     - 0
+     - -
+     - Report rate and the three open targets
+   * - T38
+     - top
+     - 82ae3d5
+     - sign-off --release of R89, SIGNOFF PASS
+     - -
+     - -
+     - -
+     - -
+     - 0
+     - -
+     - Report rate and the three open targets
+   * - T39
+     - top B0
+     - 82ae3d5
+     - sign-off --release of B42, SIGNOFF PASS
+     - -
+     - -
+     - -
+     - -
+     - 0
+     - -
+     - Report rate and the three open targets
 
 In R5 to R14 the worst setup figure includes the scan output ports and
 scan_en, which the functional constraints timed as ordinary ports until commits
@@ -2355,3 +2487,6 @@ are the parts of one ``make signoff`` with ``--record`` on a clean checkout
 of commit 60077c1, and of the top's B0 made again at commit e82c568 in the
 same build; S30, T32, S31 and T34 wrote ``runs/signoff.csv``. S32, S33 and
 T35 are the release bars on commit cbe1187 in that build.
+R88 to T37 are the parts of one ``make signoff`` with ``--record`` on a clean
+checkout of commit 0b46afd on a new machine, whose figures equal those of R86
+to T34; S36 to T39 are the release bars on commit 82ae3d5 in that build.
